@@ -1,0 +1,303 @@
+Interface of Fretwork-ASD
+=========================
+
+This note fixes what is seen at the ports and registers of ``fretwork``. It is written so that a
+testbench can be built from it and from the processing rules in *Fretwork-ASD specification*,
+section *Processing*, which define every figure of a report. Where two requests meet on one
+address or resource, it gives the outcome, or says that the order is free.
+
+``LANES`` is 12 in the delivered block. The rules below hold for any even ``LANES`` of at least
+12, with G = ceil(96 / LANES) groups.
+
+Ports
+-----
+
+============  ===  =====  =======  =============================================================
+port          dir  width  clock    meaning
+============  ===  =====  =======  =============================================================
+clk           in   1               core clock, 115 MHz
+rst_n         in   1               core reset, active low, asserted asynchronously
+fe_valid      in   1      clk      front-end beat valid
+fe_data       in   64     clk      front-end beat
+fe_ready      out  1      clk      the core accepts a beat in this cycle
+rep_valid     out  1      clk      report word valid
+rep_data      out  64     clk      report word
+rep_ready     in   1      clk      the MCU takes the word in this cycle
+pclk          in   1               APB clock, 50 MHz, asynchronous to ``clk``
+presetn       in   1               APB reset, active low, asserted asynchronously
+psel          in   1      pclk     APB select
+penable       in   1      pclk     APB access phase
+pwrite        in   1      pclk     APB write
+paddr         in   12     pclk     APB byte address
+pwdata        in   32     pclk     APB write data
+prdata        out  32     pclk     APB read data
+pready        out  1      pclk     APB transfer complete
+pslverr       out  1      pclk     APB error response
+test_mode     in   1               test mode: clock gates open, reset synchronizers bypassed
+scan_en       in   1               scan shift enable
+scan_in       in   8               scan chain inputs
+scan_out      out  8      clk/pclk scan chain outputs (chain 7 is the ``pclk`` chain)
+============  ===  =====  =======  =============================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are held low. All outputs are driven from
+flip-flops, apart from ``scan_out``, which comes from the last flop of each chain.
+
+Front-end stream
+----------------
+
+A beat is transferred in a cycle in which ``fe_valid`` and ``fe_ready`` are both high.
+``fe_ready`` is registered and does not depend on ``fe_valid`` in the same cycle.
+
+======  ==========================================================================
+bits    field
+======  ==========================================================================
+13:0    slot 0 sample, two's complement
+17:14   slot 0 lane index
+31:18   slot 1 sample
+35:32   slot 1 lane index
+49:36   slot 2 sample
+53:50   slot 2 lane index
+56:54   slot valid, bit 54 for slot 0
+57      first: the beat carries the burst's first sample
+58      last: the beat carries the burst's last sample
+63:59   reserved, ignored
+======  ==========================================================================
+
+Schedule
+~~~~~~~~
+
+A burst is a fixed sequence of beats set by the active window length W (rounds per window):
+
+- A round is one sample for each lane, in lane order 0 to ``LANES`` - 1, three to a beat.
+- A window is W rounds on one group and takes B = ceil(W * ``LANES`` / 3) beats. Every window
+  starts on a new beat, so the last beat of a window has invalid padding slots when W *
+  ``LANES`` is not a multiple of 3.
+- A half-bit period is G windows, groups 0 to G - 1 in order.
+- A burst is 32 half-bit periods, so it has 32 * G * B beats (4,096 with 12 lanes and W = 4).
+
+Lane l of group g carries line g * ``LANES`` + l. Lines 0 to 55 are the rows and lines 56 to 95
+the columns. A lane whose line is above 95 is scheduled like the others, and its results are
+dropped.
+
+The schedule gives each slot an expected lane index and an expected valid bit (1 for a sample,
+0 for padding). The sample of a scheduled slot is used as it stands, whatever its lane index and
+valid bit say. A padding slot's sample is never used.
+
+Framing and checks
+~~~~~~~~~~~~~~~~~~
+
+While no burst is open, a beat with ``first`` set opens a burst, and a beat without it is
+accepted and dropped (status bit ``STRAY``). An open burst closes with the first of these beats:
+
+- the beat with ``last`` set;
+- the beat that completes the schedule's 32 * G * B beats.
+
+Each check below sets a flag of the burst, which its report carries.
+
+==============  ==================================================================================
+flag            set when
+==============  ==================================================================================
+slot_error      a slot's lane index differs from the schedule's, a sample slot has its valid bit
+                low, or a padding slot has it high
+frame_error     ``first`` is set on a beat other than the burst's first (the beat is otherwise
+                used as a normal beat); ``last`` closes the burst before the schedule's end; or the
+                schedule's last beat arrives without ``last``
+==============  ==================================================================================
+
+A window that a burst leaves unfinished is discarded. Its image words, and those of every window
+that the burst never reached, keep their earlier contents. In the report of a burst with
+``frame_error`` set, only the word marker, the burst number and the ``slot_error`` and
+``frame_error`` flags are defined.
+
+After a missing ``last`` the front end usually goes on sending. Those beats find no open burst and
+are dropped until the next ``first``.
+
+fe_ready and image ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fe_ready`` is high in a cycle when all of these hold:
+
+- the core is out of reset and holds an active set whose ``ENABLE`` bit is 1;
+- the image is free, or a burst is open (it owns the image from its first beat);
+- no commit is being applied (see *Commit*).
+
+``fe_ready`` never falls inside an open burst. It falls in the cycle after the beat that closes a
+burst, and stays low while the image belongs to the solver. The image passes to the solver once the
+last window of the burst is written, and is released when the burst's report has entered the report
+queue. ``fe_ready`` rises again in the cycle after the release.
+
+Rates, gap and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Within a burst the core takes one beat every cycle, so three samples per cycle with 12 lanes. The
+gap rule of the port is:
+
+- with ``rep_ready`` held high, ``fe_ready`` rises again at most 800 cycles after the cycle that
+  accepted the closing beat;
+- the report's first word is valid at most 1,000 cycles after that cycle, with ``rep_ready`` held
+  high (the report latency limit);
+- with the report queue full, the solver keeps the image, so ``fe_ready`` stays low until the MCU
+  takes a report.
+
+A front end that sends bursts back to back therefore sees a gap of up to 800 cycles between a
+burst's last beat and the next first beat.
+
+Report stream
+-------------
+
+Each burst gives one report of two 64-bit words on ``rep_valid``, ``rep_ready`` and ``rep_data``.
+A word is transferred in a cycle in which ``rep_valid`` and ``rep_ready`` are both high, and
+``rep_data`` holds its value while ``rep_valid`` is high and ``rep_ready`` low. Reports leave in
+burst order. The report queue holds two reports.
+
+Word 0:
+
+=======  ==============================================================
+bits     field
+=======  ==============================================================
+14:0     tip row position, unsigned, 1/256 line
+29:15    tip column position
+44:30    ring row position
+59:45    ring column position
+62:60    zero
+63       1, marks a report's first word
+=======  ==============================================================
+
+Word 1:
+
+=======  ==============================================================
+bits     field
+=======  ==============================================================
+15:0     row tilt, tip row position minus ring row position, signed
+31:16    column tilt, signed
+43:32    pressure word
+47:44    check field as received
+48       check_ok: the check field equals the CRC-4 of the pressure word
+49       slot_error
+50       frame_error
+51       saturated: a result of the burst was clipped to 16 bits
+52       tip row peak on an axis edge
+53       tip column peak on an axis edge
+54       ring row peak on an axis edge
+55       ring column peak on an axis edge
+62:56    burst number
+63       0
+=======  ==============================================================
+
+Positions count from the first line of their axis: a column position of 256 is line 57. The burst
+number counts the bursts opened since the core reset, from 0, modulo 128.
+
+APB registers
+-------------
+
+The slave follows APB with ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+``pready`` and ``pslverr``. ``paddr[1:0]`` is ignored. Accesses complete with no wait state,
+apart from a read of ``STATUS``. An error response changes nothing, and a read with an error
+returns zero.
+
+=======  ===========  ======  ============================================================
+address  register     access  fields
+=======  ===========  ======  ============================================================
+0x000    TIP_TUNE     RW      [31:0] tip tuning word, reset 0
+0x004    RING_TUNE    RW      [31:0] ring tuning word, reset 0
+0x008    CONFIG       RW      [10:0] WINDOW, reset 16; [20:16] SHIFT, reset 4; [24] ENABLE,
+                              reset 0; other bits read 0
+0x00C    COMMIT       RW      write 1 to [0] to request a commit; read [0] PENDING, [1] CLEAN
+0x010    STATUS       RO      core status, taken by snapshot
+0x014    EVENTS       RW1C    [0] CORE_RESET, [1] RELOAD_NEEDED
+0x018    ID           RO      [7:0] ``LANES``, [15:8] G
+=======  ===========  ======  ============================================================
+
+``TIP_TUNE``, ``RING_TUNE`` and ``CONFIG`` form the shadow set. A write to one of them ends with
+``pslverr`` when a commit is pending, or, for ``CONFIG``, when WINDOW lies outside 4 to 1024 or
+SHIFT above 16. A tuning word adds to its phase accumulator once per accepted beat, so a tone of
+frequency f at a beat rate of 115 MHz needs a tuning word of round(f / 115 MHz * 2^32).
+
+``COMMIT.CLEAN`` is 1 while the shadow set equals the last set whose commit completed. It clears
+on every accepted write to the shadow set and on an APB reset, and sets when a commit completes.
+A write of 1 to ``COMMIT[0]`` while ``PENDING`` is 1 ends with ``pslverr``. A write of 0 does
+nothing. Writes to ``STATUS`` and ``ID``, and any access to an address not listed, end with
+``pslverr``.
+
+``STATUS`` fields, all from the core:
+
+=======  ==============  ===================================================================
+bits     name            meaning
+=======  ==============  ===================================================================
+6:0      BURSTS          bursts opened since the core reset, modulo 128
+8        LOADED          the core holds an active set
+9        OPEN            a burst is open
+10       SOLVING         the image belongs to the solver
+11       QUEUE_FULL      the report queue holds two reports
+12       SLOT_ERROR      a burst with slot_error was seen since the core reset
+13       FRAME_ERROR     a burst with frame_error was seen since the core reset
+14       STRAY           a beat was dropped outside a burst since the core reset
+15       SATURATED       a saturated result was seen since the core reset
+=======  ==============  ===================================================================
+
+A read of ``STATUS`` asks the core for a snapshot and completes, a few ``pclk`` cycles later, when
+the snapshot arrives. A snapshot is a copy of the fields taken in one ``clk`` cycle.
+
+Commit
+~~~~~~
+
+Software writes the shadow set and then writes 1 to ``COMMIT[0]``. ``PENDING`` reads 1 from that
+write until the core has copied the shadow set into its active set and the handshake has closed.
+The core applies a commit only while no burst is open and after the previous burst's last window
+has been written. It then holds ``fe_ready`` low for at least one cycle and copies the whole set
+in one cycle. A burst therefore runs from its first beat to its last on one active set.
+
+Cases where requests meet:
+
+- A commit against a burst start: a burst whose first beat is accepted before the core takes the
+  commit runs on the old set, and the commit waits for its end. A commit that has completed
+  (``PENDING`` reads 0) before a burst's first beat is offered applies to that burst. When the
+  request reaches the core in the cycle that accepts a first beat, the burst wins. Between those
+  bounds the order is free.
+- A shadow write while a commit is pending ends with ``pslverr`` and changes nothing.
+- A commit request while the core is held in reset stays pending and is served after the reset.
+- The first commit after power-up gives the core its first active set. Until then ``fe_ready``
+  is low.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset
+synchronizer on its own clock. No port accepts a transfer while the logic behind it is in reset:
+``fe_ready``, ``rep_valid``, ``pready`` and ``pslverr`` are low in reset.
+
+Core reset (``rst_n`` alone):
+
+- The active set, the open burst, the image ownership, the report queue (a half-sent report too),
+  the burst number and the ``STATUS`` flags are cleared. The SRAM contents are kept.
+- After the release ``fe_ready`` stays low until the core has an active set again. ``rep_valid``
+  stays low until the next report, whose first word has bit 63 set, so the MCU can find the report
+  boundary again.
+- The APB side sees the core's reset, however short, through its own synchronizers. It sets
+  ``EVENTS.CORE_RESET``. If ``COMMIT.CLEAN`` is 1, it raises a commit by itself, so the last
+  committed set is reloaded. Otherwise it sets ``EVENTS.RELOAD_NEEDED``, and the core stays
+  without an active set until software commits. A commit that was pending at the reset stays
+  pending and is served after it.
+- While the APB side sees the core in reset, a read of ``STATUS`` ends at once with ``pslverr``.
+  The other registers work as usual.
+- The front end may go on sending a burst that the reset cut. Its beats are dropped as stray beats
+  until the next ``first``.
+
+APB reset (``presetn`` alone):
+
+- A pending commit request is withdrawn at once, and the shadow set and ``EVENTS`` take their
+  reset values two ``pclk`` cycles later. If the core had already taken the request, it completes
+  its copy of the unchanged shadow set; otherwise it makes none. Which of the two happens is free,
+  but the active set is never a mix of old and new values.
+- The core's active set, an open burst and the report stream are not affected.
+- The slave completes no transfer while in reset. The first access after the release completes
+  normally.
+
+``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when a commit completes.
+
+Test mode
+---------
+
+With ``test_mode`` high every clock gate is open and both reset synchronizers pass their reset
+input straight through. With ``scan_en`` high as well, the eight chains shift from ``scan_in`` to
+``scan_out``, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, both clocks at 25 MHz.

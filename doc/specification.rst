@@ -1,0 +1,228 @@
+Fretwork-ASD specification
+==========================
+
+Fretwork-ASD is the active-stylus demodulator of the touch controller. The pen drives its tip at
+one frequency and its tilt ring at another. The block takes the analog front end's sample stream,
+mixes every sample against the sine and cosine of both frequencies, stores one burst's results as
+a signal image in six SRAMs, and then solves the image for the tip and ring positions, the tilt and
+the pressure word. It is one flat hard macro in IHP SG13G2, closed at 115 MHz at the slow corner.
+The level, its top module and its sign-off configuration are all named ``fretwork``.
+
+The ports, the register map and the rules that meet at them are in *Interface of Fretwork-ASD*.
+This note gives the processing, bit for bit, and the structure that implements it.
+
+Processing
+----------
+
+Every figure below is an integer. ``>>>`` is an arithmetic shift to the right, which rounds toward
+minus infinity. The reference model in the testbench follows these rules exactly.
+
+References
+~~~~~~~~~~
+
+Each frequency has a 32-bit phase accumulator P. At a burst's first beat P is 0, and after each
+accepted beat of the burst P advances by the active tuning word, modulo 2^32. The samples of a beat
+are taken at one instant, so all three use the beat's phase.
+
+The top eight phase bits give the quadrant q = P[31:30] and the index i = P[29:24]. The
+quarter-wave table holds T[i] = round(255 * sin((2i + 1) * pi / 256)):
+
+.. code-block:: text
+
+   i  0..15:   3   9  16  22  28  34  41  47  53  59  65  71  77  83  89  95
+   i 16..31: 100 106 112 117 123 128 134 139 144 149 154 159 164 169 174 178
+   i 32..47: 183 187 191 195 199 203 207 210 214 217 220 223 226 229 232 234
+   i 48..63: 237 239 241 243 245 247 248 249 251 252 253 253 254 255 255 255
+
+The references are 9-bit signed values:
+
+=====  ============  ============
+q      sine          cosine
+=====  ============  ============
+0      +T[i]         +T[63 - i]
+1      +T[63 - i]    -T[i]
+2      -T[i]         -T[63 - i]
+3      -T[63 - i]    +T[i]
+=====  ============  ============
+
+Mixing and results
+~~~~~~~~~~~~~~~~~~
+
+For each line and each window the lane forms four 32-bit sums over the window's W samples s of its
+line, with c and n the references of each sample's beat:
+
+- tip I = sum of s * c_tip, tip Q = sum of s * n_tip;
+- ring I = sum of s * c_ring, ring Q = sum of s * n_ring.
+
+A product is at most 8192 * 255, below 2^21, so 1024 of them fit in 32 bits. At the end of the
+window each sum A is reduced with the active shift S:
+
+- R = A when S is 0, else R = (A + 2^(S - 1)) >>> S, formed without overflow;
+- the result is R clipped to -32768 to 32767. A clipped result sets the burst's ``saturated``
+  flag.
+
+Image
+~~~~~
+
+Window g of half-bit period h gives the results of lines g * ``LANES`` to g * ``LANES`` +
+``LANES`` - 1. Lines above 95 are dropped. An entry is 32 bits, with I in bits 31:16 and Q in bits
+15:0. Lines 2k and 2k + 1 form pair k (0 to 47), and their entries share a 64-bit word, line 2k in
+bits 31:0. The tip word of pair k is stored in SRAM T(k mod 3) and the ring word in R(k mod 3),
+both at address (k div 3) * 32 + h.
+
+Magnitudes and line sums
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude of an entry should not depend on the carrier's phase, because the phase steps from
+one group to the next and the sums of neighbouring lines are compared. The entry is folded into the
+first octant and turned by three shift-and-add steps:
+
+1. a = \|I\|, b = \|Q\|, x = max(a, b), y = min(a, b).
+2. For j = 1, 2, 3, with the old x and y on the right: if y >= 0 then x = x + (y >>> j) and
+   y = y - (x >>> j), else x = x - (y >>> j) and y = y + (x >>> j).
+3. The magnitude M is x, a 16-bit unsigned value (at most 53,760).
+
+M is 1.161 times the length of the vector, within 0.8% for every phase. The sum of a line is
+S = the sum of M over its 32 half-bit periods, a 21-bit unsigned value. Each frequency has 96
+sums.
+
+Peaks
+~~~~~
+
+There are four axes: tip rows, tip columns, ring rows and ring columns. Rows are lines 0 to 55 and
+columns lines 56 to 95. On each axis the peak is the line with the largest sum, and the first line
+wins a tie. The sums of the lines on either side of it are a (before) and c (after), and the peak's
+own sum is b. A peak on the first or last line of its axis is an edge peak. Its report flag is set
+and its offset is 0.
+
+Fit
+~~~
+
+The logarithm L(x) of a sum is a 13-bit fixed-point log2 with eight fraction bits. L(0) = 0. For
+x >= 1, e is the position of the leading one (0 to 20), m is the six bits below it (the bits
+shifted in below x are zeros), and L(x) = 256 * e + LT[m], where LT[m] = round(256 * log2(1 + m /
+64)):
+
+.. code-block:: text
+
+   m  0..15:   0   6  11  17  22  28  33  38  44  49  54  59  63  68  73  78
+   m 16..31:  82  87  92  96 100 105 109 113 118 122 126 130 134 138 142 146
+   m 32..47: 150 154 157 161 165 169 172 176 179 183 186 190 193 197 200 203
+   m 48..63: 207 210 213 216 220 223 226 229 232 235 238 241 244 247 250 253
+
+For a peak that is not on an edge:
+
+- n = L(a) - L(c) and d = 2 * (L(a) - 2 * L(b) + L(c));
+- when d >= 0 the offset is 0 (the table can give a and b the same logarithm, which makes n and d
+  both zero);
+- otherwise the offset is (256 * n) / d, truncated toward zero, and then clamped to -128 to 128.
+
+The position is 256 times the peak's index on its axis (0 to 55 for rows, 0 to 39 for columns)
+plus the offset. The tilt is the tip position minus the ring position, on each axis.
+
+Pressure
+~~~~~~~~
+
+The decoder uses the tip image. Its axis is the one whose tip peak sum is larger, rows on a tie.
+It takes the peak line and its neighbours on that axis, so an edge peak gives two lines. For each
+half-bit period h the phasor (I_h, Q_h) is the sum of those lines' tip entries, an 18-bit signed
+pair. Bit i, for i = 0 to 15, is 1 when
+
+    I_2i * Q_2i+1 - Q_2i * I_2i+1 > 0
+
+and 0 otherwise. Bits 0 to 11 are the pressure word (bit 0 its least significant bit) and bits 12
+to 15 the check field (bit 12 its least significant bit). The check is a CRC-4 with the polynomial
+x^4 + x + 1 over the pressure word, most significant bit first, from a register of zeros, with no
+final inversion: for each bit d, f = c[3] xor d, then c = (c << 1) mod 16, xor 3 when f is 1.
+``check_ok`` is 1 when the result equals the check field.
+
+Structure
+---------
+
+The stream enters at the south edge and the reports leave at the north edge.
+
+==================  =========================================================================
+module              job
+==================  =========================================================================
+``fretwork``        top, parameter ``LANES``
+``fe_if``           input register, framing counters, slot checks, sample dispatch
+``ref_gen``         phase accumulators, quarter-wave tables, reference register
+``lane``            one multiplier, four 32-bit accumulators, rounding, write-back register
+``writeback``       drains the lanes' two result chains, pairs lines into words, writes
+``image_slice``     one SRAM with its read capture, magnitudes, line sums and hold register
+``image_sram``      wrapper of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``solver``          peak search, Gaussian fits, FSK decode, report assembly
+``report_queue``    two reports, valid/ready output
+``apb_regs``        APB slave, shadow set, commit and snapshot handshakes, active set
+``clock_gate``      wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``        two-flop synchronizer
+``reset_sync``      reset synchronizer with a test bypass
+==================  =========================================================================
+
+Lanes and references
+~~~~~~~~~~~~~~~~~~~~
+
+A lane captures its sample together with the beat's four references. Over the next four cycles its
+one 14 x 9 multiplier forms the four products, and each is added into its own accumulator. Each
+accumulator update is a single-cycle add whose enable is a clock gate, so the loop holds only the
+adder. The first product of a window loads its accumulator instead. At the end of a window the four
+results move into the lane's write-back register, with the window's group and half-bit numbers,
+and the lane is free for the next window at once. Nothing downstream reads the live framing
+counters.
+
+The write-back registers form two chains, lanes 0 to ``LANES``/2 - 1 and the rest, that shift
+toward ``writeback`` at the centre of the lane band. ``writeback`` pairs adjacent lines and writes a
+tip word and a ring word in the same cycle. A window of 12 lanes needs six write cycles, and the
+shortest window (W = 4) lasts 16 cycles.
+
+Image and solver
+~~~~~~~~~~~~~~~~
+
+The image belongs to ``writeback`` from a burst's first beat and passes to the solver with the
+last-write strobe. At that strobe the solver also latches the burst's flags and number. It reads
+the six SRAMs in parallel, addresses 0 to 511 in order. Each slice registers its SRAM's read data at
+the pins, forms the two magnitudes and adds them into two sums. After every 32 addresses the two
+finished sums move into a hold register, and the solver takes the held sums in line order into four
+running maxima within the next 32 cycles. A running maximum keeps its value, its line and the sums
+of the lines on either side, as the linear array of the reference document does (*An Integrated
+Accelerator Architecture for DNA Sequence Alignment*, section on the systolic array).
+
+The FSK decoder reads the peak's two pairs, which always lie in different SRAMs, for each half-bit
+period. The fits share one divider and overlap the FSK reads. The report enters the queue, and only
+then is the image released. If the queue is full, the solver waits and keeps the image, so no
+later burst can overwrite it.
+
+The latency budget from the burst's closing beat, in cycles: last write 30, scan 512, last block's
+maxima 32, FSK reads 64 and pipeline 20, report 10, so about 670 against the limit of 1,000.
+
+Configuration
+~~~~~~~~~~~~~
+
+The shadow set lives on ``pclk``. A commit raises a level request through a ``sync_2ff`` into the
+core, which copies the whole set in one cycle, while no burst is open and the lanes and
+``writeback`` are empty, and answers with an acknowledge through a second ``sync_2ff``. The request
+then falls, and then the acknowledge (a four-phase handshake). The shadow set cannot change while
+the request is up, so the copy never takes a changing bit. Status comes back by a second four-phase
+handshake whose data flops have no reset, so a core reset cannot tear a word while it is sampled.
+
+The APB side sees the core's reset through a ``reset_sync`` of ``rst_n`` on ``pclk``, followed by
+a ``sync_2ff``. The reset synchronizer's output falls at any time relative to ``pclk``, so no logic
+reads it before the second stage.
+
+Clocks, modes and test
+----------------------
+
+=======  ===========  ====================  ==========================================
+clock    period       domain                in scan shift
+=======  ===========  ====================  ==========================================
+clk      8.695 ns     everything else       40 ns
+pclk     20 ns        APB slave, shadow set 40 ns
+=======  ===========  ====================  ==========================================
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high). Every flop is
+a scan flop (``sg13g2_sdfrbpq_1``) on one of eight chains. Chain 7 holds the ``pclk`` flops, so no
+chain mixes clocks, and no chain ends on a synchronizer's first stage.
+
+Every register group with an enable sits behind a clock gate. Each unit has its own gate high in
+the tree, and its enables are gates below it. A lane's gate opens only while it has a sample in
+flight or a result to drain.
