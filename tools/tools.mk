@@ -1,0 +1,53 @@
+SLOW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+ROUTER := laypnr -exit
+
+# SYNTHESIS (gatesyn)
+# The reference for the equivalence proof leaves out scan_out, which the scan stitch rewires.
+$(NETLIST): $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) constraints/func.sdc $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn ref --top fretwork --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --remove-port scan_out \
+	  --findings $(SYNTH_DIR)/reference.findings -o $(SYNTH_DIR)/reference.v -f $(SYNTH_DIR)/sources.f \
+	  > $(SYNTH_DIR)/reference.log 2>&1 || { tail -20 $(SYNTH_DIR)/reference.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES (laypnr)
+$(FLOW_DIR)/%.odb: flow/%.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_DIR)/reports
+	start=$$(date +%s); $(ROUTER) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }; \
+	echo "$* $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/run_times.txt
+	grep -h "^stage:" $(FLOW_DIR)/$*.log || true
+
+# The routing estimate is the global router's overflow, first and last, from its log.
+$(FLOW_DIR)/reports/timing.rpt: flow/10_report.tcl $(FLOW_COMMON)
+	$(ROUTER) flow/10_report.tcl > $(FLOW_DIR)/10_report.log 2>&1 || { tail -30 $(FLOW_DIR)/10_report.log; exit 1; }
+	grep "GRT-9038" $(FLOW_DIR)/10_report.log | sed -n '1p;$$p' > $(FLOW_DIR)/reports/overflow.txt
+	cat $(FLOW_DIR)/reports/overflow.txt
+
+$(FLOW_DIR)/ci/checked: flow/ci_checks.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_DIR)/ci
+	$(ROUTER) flow/ci_checks.tcl > $(FLOW_DIR)/ci/checks.log 2>&1 || { tail -30 $(FLOW_DIR)/ci/checks.log; exit 1; }
+	grep "^check:" $(FLOW_DIR)/ci/checks.log
+	touch $@
+
+# PICTURE (OpenROAD, which reads DEF but not the router's database)
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/9_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# EQUIVALENCE (eqcheck)
+# eqcheck refuses links and inputs in its working folder, so it runs in the real folder with its inputs one below.
+$(BUILD)/equivalence/passed: tools/eqcheck/job.yaml $(NETLIST)
+	mkdir -p $(BUILD)/equivalence
+	set -e; work=$$(realpath $(BUILD)/equivalence); rm -rf $$work/in $$work/passed; mkdir -p $$work/in; \
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $$work/in/; \
+	cp $(FLOW_DIR)/ci/fretwork_noscan.v $$work/in/netlist.v; \
+	cp -r $(SYNTH_DIR)/stages $$work/in/stages; \
+	sed -e 's|@CELL_LIB@|$(SLOW_CELL_LIB)|' -e 's|@SRAM_LIB@|$(SLOW_SRAM_LIB)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck/job.yaml > $$work/job.yaml; \
+	cd $$work && status=0 && eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	tail -3 eqcheck.log; test $$status -eq 0
+	touch $@
