@@ -1,0 +1,14 @@
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+# FRONT-END BUS
+set_input_delay {*}$core_outside -max 3.5 [get_ports {fe_valid fe_data[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {fe_valid fe_data[*]}]
+set_output_delay {*}$core_outside -max 3.5 [get_ports fe_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports fe_ready]
+
+# REPORT STREAM
+set_input_delay {*}$core_outside -max 4.3 [get_ports rep_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rep_ready]
+set_output_delay {*}$core_outside -max 4.3 [get_ports {rep_valid rep_data[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {rep_valid rep_data[*]}]

@@ -1,0 +1,59 @@
+set checkpoint 1_floorplan.odb
+source flow/open.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# FIND THE SRAMS
+# Tip SRAMs form the west column and ring SRAMs the east one. The first number in the name is the SRAM's
+# index, which counts rows from the south.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp {(tip|ring)} [$inst getName] -> column] || ![regexp {([0-9]+)} [$inst getName] -> row]} {
+    error "SRAM [$inst getName] names neither tip nor ring with an index"
+  }
+  dict set srams $column $row $inst
+}
+foreach column {tip ring} {
+  if {[lsort [dict keys [dict get $srams $column]]] ne {0 1 2}} { error "$column SRAMs are not 0, 1 and 2" }
+}
+
+# PLACE
+# Two columns of three, pins facing south, the top row flush with the north edge of the core and the block centred.
+set master [[ord::get_db] findMaster $sram_master]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set site_width 0.48
+set west_x [expr {$core_left + round(($middle - $sram_column_channel / 2.0 - $width - $core_left) / $site_width) * $site_width}]
+set east_x [expr {$west_x + $width + $sram_column_channel}]
+foreach column {tip ring} x [list $west_x $east_x] {
+  foreach row {0 1 2} {
+    set y [expr {$core_top - (3 - $row) * $height - (2 - $row) * $sram_row_channel}]
+    set inst [dict get $srams $column $row]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    set_macro_halo -macro_name [$inst getName] -halo $sram_halo
+    puts [format "stage: %s %s%d at %.2f %.2f" [$inst getName] $column $row $x $y]
+  }
+}
+
+# KEEP-OUTS
+# Rows go from under the SRAMs, and a blockage keeps cells out of each halo, which is widest on the pin side.
+cut_rows -halo_width_x 0 -halo_width_y 0
+lassign $sram_halo halo_left halo_bottom halo_right halo_top
+foreach column {tip ring} {
+  foreach row {0 1 2} {
+    set box [[dict get $srams $column $row] getBBox]
+    create_blockage -region [list \
+      [expr {max([$core xMin], [$box xMin] - $halo_left * $dbu) / double($dbu)}] \
+      [expr {max([$core yMin], [$box yMin] - $halo_bottom * $dbu) / double($dbu)}] \
+      [expr {min([$core xMax], [$box xMax] + $halo_right * $dbu) / double($dbu)}] \
+      [expr {min([$core yMax], [$box yMax] + $halo_top * $dbu) / double($dbu)}]]
+  }
+}
+
+write_db $checkpoints/2_macros.odb

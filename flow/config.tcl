@@ -1,0 +1,59 @@
+# LIBRARIES
+set platform $::env(PLATFORM_DIR)
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.lef]
+# The SRAM views come from the kit, not the platform: the platform's copy limits A_DOUT to 6.4e-14 pF, which no
+# wire meets, where the kit has 0.064 pF. Timing tables are the same in both.
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_libs/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_libs/${sram_master}_fast_1p32V_m55C.lib]
+set rc_file $platform/setRC.tcl
+set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set_thread_count $::env(THREADS)
+
+# FILES
+set netlist $::env(NETLIST)
+set checkpoints $::env(FLOW_DIR)
+set reports $checkpoints/reports
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# FLOORPLAN
+set site CoreSite
+set utilization 0.56          ;# cells with scan flops and SRAMs over the core
+set aspect 1.6                ;# core width over height
+set core_margin 30.0          ;# die to core, room for the supply ring
+set scan_flop sg13g2_sdfrbpq_1
+set scan_flop_sizes {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ;# placement may size them up before the stitch
+set plain_flops {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+# MACROS
+set sram_row_channel 60.0     ;# between SRAM rows, for the image slices
+set sram_column_channel 50.0  ;# between the tip and ring columns
+set sram_halo {4.0 8.0 4.0 4.0}  ;# left bottom right top; the pins face south
+
+# PINS
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+set signal_layers Metal1-Metal5
+set fe_pin_span 300.0         ;# front-end bus, centred on the south edge under the front-end interface
+
+# POWER GRID
+set rail_width 0.44
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.0
+set m5_width 2.2
+set sram_m5_pitch 40.0        ;# puts a VDD strap over the bottom 38 um of each SRAM, where VDD! lies
+set sram_m5_offset 10.0
+set tm1_width 4.0
+set tm1_pitch 50.0
+set tm1_offset 12.5
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+set scan_chains 8
+set pclk_chain 7
+set scan_strip 15.0           ;# height of the strips that a chain snakes through

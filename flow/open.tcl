@@ -1,0 +1,23 @@
+source flow/config.tcl
+
+# LIBRARIES, BOTH CORNERS
+define_corners slow fast
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+
+# DESIGN
+# A stage names the checkpoint that it starts from; the floorplan starts from the netlist.
+if {[info exists checkpoint]} {
+  read_db $checkpoints/$checkpoint
+  set_routing_layers -signal $signal_layers
+} else {
+  read_verilog $netlist
+  link_design fretwork
+}
+
+# CONSTRAINTS AND WIRES
+if {![info exists skip_constraints]} { read_sdc $sdc_func }
+source $rc_file
+set_dont_use $dont_use
