@@ -192,8 +192,10 @@ APB registers
 
 The slave follows APB with ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
 ``pready`` and ``pslverr``. ``paddr[1:0]`` is ignored. Accesses complete with no wait state,
-apart from a read of ``STATUS``. An error response changes nothing, and a read with an error
-returns zero.
+apart from a read of ``STATUS`` and an access in the first three ``pclk`` cycles after an APB reset,
+which waits for the delayed clear of the shadow set. An access is decided in its setup phase, and a
+write takes effect at the end of that cycle. An error response changes nothing, and a read with an
+error returns zero.
 
 =======  ===========  ======  ============================================================
 address  register     access  fields
@@ -277,7 +279,9 @@ Core reset (``rst_n`` alone):
   ``EVENTS.CORE_RESET``. If ``COMMIT.CLEAN`` is 1, it raises a commit by itself, so the last
   committed set is reloaded. Otherwise it sets ``EVENTS.RELOAD_NEEDED``, and the core stays
   without an active set until software commits. A commit that was pending at the reset stays
-  pending and is served after it.
+  pending and is served after it. The automatic reload counts as a pending commit, so
+  ``COMMIT.PENDING`` reads 1 and writes to the shadow set and to ``COMMIT`` end with ``pslverr``
+  until it completes, which is after the core leaves reset.
 - While the APB side sees the core in reset, a read of ``STATUS`` ends at once with ``pslverr``.
   The other registers work as usual.
 - The front end may go on sending a burst that the reset cut. Its beats are dropped as stray beats
@@ -294,6 +298,9 @@ APB reset (``presetn`` alone):
   normally.
 
 ``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when a commit completes.
+After an APB reset the slave takes the core to be running. If ``rst_n`` is still low when
+``presetn`` is released, as at power-up, that counts as a core reset, so ``EVENTS`` reads 3 until
+software clears it.
 
 Test mode
 ---------
