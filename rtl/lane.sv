@@ -1,0 +1,254 @@
+// One mixing lane: a 14x9 multiplier, four accumulators, result rounding and one stage of a result chain.
+module lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [4:0]  cfg_shift,
+  input  logic [41:0] sample_slots,
+  input  logic        capture,
+  input  logic        load,
+  input  logic        window_end,
+  input  logic [1:0]  slot,
+  input  logic [2:0]  window_group,
+  input  logic [4:0]  window_half_bit,
+  input  logic [8:0]  ref_tip_cos,
+  input  logic [8:0]  ref_tip_sin,
+  input  logic [8:0]  ref_ring_cos,
+  input  logic [8:0]  ref_ring_sin,
+  input  logic        chain_shift,
+  input  logic [72:0] chain_in,
+  output logic [72:0] chain_out
+);
+
+  // Chain entry: [72] saturated, [71:69] group, [68:64] half-bit,
+  // then tip I, tip Q, ring I and ring Q, 16 bits each from bit 63 down.
+
+  // LANE CLOCK
+  logic       lane_clk;
+  logic       lane_active;
+  logic [3:0] multiply_step_q;
+  logic [3:0] product_select_q;
+  logic [3:0] round_select_q;
+
+  assign lane_active = capture | (|multiply_step_q) | (|product_select_q) | (|round_select_q) | chain_shift;
+
+  clock_gate u_gate_lane (
+    .clk       (clk),
+    .enable    (lane_active),
+    .test_mode (test_mode),
+    .gated_clk (lane_clk)
+  );
+
+  // CAPTURE
+  logic               capture_clk;
+  logic signed [13:0] sample_next;
+  logic signed [13:0] sample_q;
+  logic        [35:0] references_q;
+  logic               load_q;
+  logic               window_end_q;
+  logic        [2:0]  group_q;
+  logic        [4:0]  half_bit_q;
+
+  clock_gate u_gate_capture (
+    .clk       (lane_clk),
+    .enable    (capture),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_comb begin
+    case (slot)
+      2'd1:    sample_next = sample_slots[27:14];
+      2'd2:    sample_next = sample_slots[41:28];
+      default: sample_next = sample_slots[13:0];
+    endcase
+  end
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q     <= '0;
+      references_q <= '0;
+      load_q       <= 1'b0;
+      window_end_q <= 1'b0;
+      group_q      <= '0;
+      half_bit_q   <= '0;
+    end else begin
+      sample_q     <= sample_next;
+      references_q <= {ref_ring_sin, ref_ring_cos, ref_tip_sin, ref_tip_cos};
+      load_q       <= load;
+      window_end_q <= window_end;
+      group_q      <= window_group;
+      half_bit_q   <= window_half_bit;
+    end
+  end
+
+  // SEQUENCE
+  // One product per cycle in the order tip I, tip Q, ring I, ring Q. A new sample can be
+  // captured on the edge that ends the fourth product, because the step flags, not sample_q,
+  // carry the load and window-end state of the products still in flight.
+  logic product_load_q;
+  logic product_end_q;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_step_q  <= '0;
+      product_select_q <= '0;
+      product_load_q   <= 1'b0;
+      product_end_q    <= 1'b0;
+      round_select_q   <= '0;
+    end else begin
+      multiply_step_q  <= capture ? 4'b0001 : {multiply_step_q[2:0], 1'b0};
+      product_select_q <= multiply_step_q;
+      product_load_q   <= load_q;
+      product_end_q    <= window_end_q;
+      round_select_q   <= product_select_q & {4{product_end_q}};
+    end
+  end
+
+  // MULTIPLIER
+  logic               product_clk;
+  logic signed [8:0]  reference;
+  logic signed [22:0] product_q;
+
+  always_comb begin
+    reference = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (multiply_step_q[k]) begin
+        reference = references_q[9*k +: 9];
+      end
+    end
+  end
+
+  clock_gate u_gate_product (
+    .clk       (lane_clk),
+    .enable    (|multiply_step_q),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_q <= '0;
+    end else begin
+      product_q <= sample_q * reference;
+    end
+  end
+
+  // ACCUMULATORS
+  // The gate is the enable, so the loop holds only the adder and the load mask.
+  logic signed [31:0] product_wide;
+  logic signed [31:0] accumulator [4];
+
+  assign product_wide = 32'(product_q);
+
+  for (genvar k = 0; k < 4; k++) begin : g_accumulator
+    logic               accumulator_clk;
+    logic signed [31:0] accumulator_q;
+
+    clock_gate u_gate_accumulator (
+      .clk       (lane_clk),
+      .enable    (product_select_q[k]),
+      .test_mode (test_mode),
+      .gated_clk (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator_q <= '0;
+      end else begin
+        accumulator_q <= (product_load_q ? 32'sd0 : accumulator_q) + product_wide;
+      end
+    end
+
+    assign accumulator[k] = accumulator_q;
+  end
+
+  // ROUNDING
+  // scaled is 2A >>> S, which equals A >>> (S - 1) for S of 1 or more and 2A for S = 0,
+  // so (scaled >>> 1) + scaled[0] gives the half-up rounding for every shift without overflow.
+  logic signed [31:0] finished;
+  logic signed [32:0] scaled;
+  logic signed [32:0] rounded;
+  logic               clipped;
+  logic        [15:0] result;
+
+  always_comb begin
+    finished = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (round_select_q[k]) begin
+        finished = accumulator[k];
+      end
+    end
+  end
+
+  assign scaled      = $signed({finished, 1'b0}) >>> cfg_shift;
+  assign rounded     = 33'($signed(scaled[32:1])) + 33'(scaled[0]);
+  assign clipped     = (rounded[32:15] != {18{1'b0}}) && (rounded[32:15] != {18{1'b1}});
+
+  always_comb begin
+    if (!clipped) begin
+      result = rounded[15:0];
+    end else if (rounded[32]) begin
+      result = 16'h8000;
+    end else begin
+      result = 16'h7fff;
+    end
+  end
+
+  // CHAIN STAGE
+  // A shift never meets a deposit: the chain drains within the window that follows.
+  logic [15:0] field [4];
+  logic [7:0]  tags_q;
+  logic        saturated_q;
+
+  for (genvar k = 0; k < 4; k++) begin : g_field
+    logic        field_clk;
+    logic [15:0] field_q;
+
+    clock_gate u_gate_field (
+      .clk       (lane_clk),
+      .enable    (round_select_q[k] | chain_shift),
+      .test_mode (test_mode),
+      .gated_clk (field_clk)
+    );
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        field_q <= '0;
+      end else if (chain_shift) begin
+        field_q <= chain_in[63-16*k -: 16];
+      end else begin
+        field_q <= result;
+      end
+    end
+
+    assign field[k] = field_q;
+
+    if (k == 0) begin : g_tags
+      always_ff @(posedge field_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tags_q <= '0;
+        end else if (chain_shift) begin
+          tags_q <= chain_in[71:64];
+        end else begin
+          tags_q <= {group_q, half_bit_q};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_q <= 1'b0;
+    end else if (chain_shift) begin
+      saturated_q <= chain_in[72];
+    end else if (round_select_q[0]) begin
+      saturated_q <= clipped;
+    end else if (|round_select_q) begin
+      saturated_q <= saturated_q | clipped;
+    end
+  end
+
+  assign chain_out = {saturated_q, tags_q, field[0], field[1], field[2], field[3]};
+
+endmodule
