@@ -79,8 +79,8 @@ Lane l of group g carries line g * ``LANES`` + l. Lines 0 to 55 are the rows and
 the columns. A lane whose line is above 95 is scheduled like the others, and its results are
 dropped.
 
-The schedule gives each slot an expected lane index and an expected valid bit (1 for a sample,
-0 for padding). The sample of a scheduled slot is used as it stands, whatever its lane index and
+The schedule gives each sample slot an expected lane index and each slot an expected valid bit
+(1 for a sample, 0 for padding). The sample of a scheduled slot is used as it stands, whatever its lane index and
 valid bit say. A padding slot's sample is never used.
 
 Framing and checks
@@ -97,8 +97,9 @@ Each check below sets a flag of the burst, which its report carries.
 ==============  ==================================================================================
 flag            set when
 ==============  ==================================================================================
-slot_error      a slot's lane index differs from the schedule's, a sample slot has its valid bit
-                low, or a padding slot has it high
+slot_error      a sample slot's lane index differs from the schedule's, a sample slot has its
+                valid bit low, or a padding slot has it high (a padding slot's lane index is not
+                checked)
 frame_error     ``first`` is set on a beat other than the burst's first (the beat is otherwise
                 used as a normal beat); ``last`` closes the burst before the schedule's end; or the
                 schedule's last beat arrives without ``last``
