@@ -226,3 +226,87 @@ chain mixes clocks, and no chain ends on a synchronizer's first stage.
 Every register group with an enable sits behind a clock gate. Each unit has its own gate high in
 the tree, and its enables are gates below it. A lane's gate opens only while it has a sample in
 flight or a result to drain.
+
+Size and lane count
+-------------------
+
+The lane count is the main area parameter. A lane needs four cycles per sample and beats bring
+three samples, so ``LANES`` must be even and at least 12, and 12 and 14 were the candidates. The
+first full synthesis with 12 lanes gave 46,730 cells, 7,592 of them flops, against a planned
+32,000. Fourteen lanes would add about 4,500 cells, so 12 lanes lie nearer the planned size and are
+the delivered configuration. We expect the excess to come mostly from the lanes (about 2,240 cells
+each, against 1,600 planned), from the six magnitude units of the slices, and from the solver's
+registers (1,211 flops against 700). The locked size bar of the sign-off is 64,000 cells.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. Standard cells with scan flops need 0.861
+mm2 and the six SRAMs 0.901 mm2. At 56% utilization (cells and macros over the core) the core is
+3.14 mm2, which at 1.6:1 gives 2,243 by 1,402 um. A margin of 30 um on every side holds the supply
+ring, so the die is about 2,303 by 1,462 um. The outline is fixed from the frozen netlist at RTL
+freeze.
+
+The SRAMs are strips of 784.5 by 191.3 um whose pins all lie on the bottom edge on Metal2, and
+they block Metal1 to Metal4. Only Metal5, which runs east and west, can cross them, so north-south
+traffic uses the channels. They stand in two columns of three, all in R0 so that their pins face
+south, flush with the north edge of the core:
+
+- tip SRAMs in the west column and ring SRAMs in the east column, T0 and R0 at the bottom;
+- 60 um channels under the upper two rows, for the slices of the SRAMs above them;
+- a 50 um channel between the columns, for address and control;
+- halos of 8 um on the pin side and 4 um elsewhere, kept free of cells.
+
+The SRAM block is 1,619 um wide and 694 um tall. Below it the core holds about 708 um for the lane
+band and the solver, and beside it two strips of about 312 um. ``fe_if``, ``ref_gen`` and
+``writeback`` sit at the centre of the lane band above the front-end pins.
+
+======================  =================================================
+pins                    edge
+======================  =================================================
+``clk``, ``rst_n``      south, centre
+``fe_*``                south, within 150 um of the centre
+``rep_*``               north, east of the SRAM block
+APB and ``pclk``        north, west of the SRAM block
+scan and test           west, each chain's input and output together
+======================  =================================================
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. TopMetal1 straps, 4 um wide at a 50 um pitch, run north and
+south and are the block's supply pins, and a ring of Metal5 and TopMetal1 lies in the margin. The
+rails meet the TopMetal1 straps through via stacks. Over the SRAMs, Metal5 straps run east and west
+at a 40 um pitch and cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Over
+the cells Metal5 carries signals only, because a Metal5 strap there would block the via stacks of
+the other net. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.
+
+The static drop limit is 3% per rail. It is computed with the chip's TopMetal2 straps as the feed
+points, at the pitch that the integration notes state.
+
+Clock tree
+----------
+
+The clock enters at the south centre. A trunk rises through the centre and feeds the unit clock
+gates, so that only the trunk toggles when the block is idle. The six SRAM clock pins hang on their
+own branch, taken off the trunk ahead of the register tree, so that they see the edge about 0.5 ns
+before the registers at the slow corner. That gives the read path margin, because the SRAM's clock
+to output is 6.42 ns. The fanout limit of the library, 8, binds the tree too.
+
+Timing budgets
+--------------
+
+All at the slow corner, with 0.26 ns setup uncertainty and 5% derate.
+
+==========================================  ===================================================
+path                                        budget
+==========================================  ===================================================
+SRAM read into the slice capture register   8.70 - 6.42 - 0.26 ns, plus the early SRAM clock
+SRAM inputs, hold                           0.85 ns (address) and 1.05 ns (data), covered by
+                                            delay cells, since the early clock adds to them
+reference and sample broadcast to lanes     one full cycle, registered at both ends
+multiplier, then accumulator add            one cycle each
+front-end inputs                            8.70 - 3.5 ns, into the input register
+report and front-end outputs                4.3 and 3.5 ns outside, driven from flops
+APB inputs and outputs                      10 ns outside, of a 20 ns period
+==========================================  ===================================================
