@@ -1,6 +1,8 @@
 SLOW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 ROUTER := laypnr -exit
+SRAM_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 # SYNTHESIS (gatesyn)
 # The reference for the equivalence proof leaves out scan_out, which the scan stitch rewires.
@@ -33,10 +35,26 @@ $(FLOW_DIR)/ci/checked: flow/ci_checks.tcl $(FLOW_COMMON)
 	grep "^check:" $(FLOW_DIR)/ci/checks.log
 	touch $@
 
-# PICTURE (OpenROAD, which reads DEF but not the router's database)
+# TIMING MODELS AND ABSTRACT (laypnr, one corner a session)
+$(VIEWS)/fretwork_%.lib:
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* VIEWS=$(VIEWS) $(ROUTER) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -30 $(VIEWS)/$*.log; exit 1; }
+
+# PICTURES (OpenROAD, which reads DEF but not the router's database)
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/9_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+$(FLOW_DIR)/reports/final.png:
+	PICTURE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
+
+# GDS (KLayout), with the kit's cell and SRAM layouts in place of their LEF views
+$(FLOW_DIR)/final.gds:
+	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=fretwork \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	  -rd layouts="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(FLOW_DIR)/stream.log 2>&1 || { tail -20 $(FLOW_DIR)/stream.log; exit 1; }
+	tail -1 $(FLOW_DIR)/stream.log
 
 # EQUIVALENCE (eqcheck)
 # eqcheck refuses links and inputs in its working folder, so it runs in the real folder with its inputs one below.
