@@ -7,13 +7,15 @@ RTL_LIST ?= rtl/files.f
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/fretwork.v
+VIEWS := $(BUILD)/views
 export PDK_ROOT PLATFORM_DIR THREADS FLOW_DIR NETLIST
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.svh rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place ci-place equivalence report picture check-floorplan test-check-floorplan clean-flow
+.PHONY: synth floorplan place clock route final views ci-place equivalence report picture check-floorplan \
+  test-check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -32,9 +34,50 @@ $(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/3_pins.odb
 $(FLOW_DIR)/5_grid.odb: $(FLOW_DIR)/4_scan_swap.odb
 $(FLOW_DIR)/6_global.odb: $(FLOW_DIR)/5_grid.odb
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global.odb
-$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/7_stitch.odb
+$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/7_stitch.odb flow/buffer_tree.tcl
 $(FLOW_DIR)/9_detail.odb: $(FLOW_DIR)/8_repair.odb
 $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/9_detail.odb
+
+clock: $(FLOW_DIR)/12_clock_repair.odb
+route: $(FLOW_DIR)/14_detail_route.odb
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png
+
+$(FLOW_DIR)/11_clock_tree.odb: $(FLOW_DIR)/9_detail.odb flow/stage_report.tcl
+$(FLOW_DIR)/12_clock_repair.odb: $(FLOW_DIR)/11_clock_tree.odb flow/stage_report.tcl
+$(FLOW_DIR)/13_global_route.odb: $(FLOW_DIR)/12_clock_repair.odb flow/stage_report.tcl
+$(FLOW_DIR)/14_detail_route.odb: $(FLOW_DIR)/13_global_route.odb flow/stage_report.tcl
+$(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/14_detail_route.odb flow/stage_report.tcl
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/15_fill.odb
+	test -f $@
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream.py
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+
+# HAND-OFF VIEWS
+# Timing models at each corner, the abstract, the netlists with and without supplies, the parasitics, the GDS
+# and the constraints. The models are written from the constraints without the input drivers.
+VIEW_FILES := $(addprefix $(VIEWS)/,fretwork_slow.lib fretwork_typ.lib fretwork_fast.lib fretwork.lef fretwork.gds \
+  fretwork.def fretwork.v fretwork_power.v fretwork.spef)
+views: $(VIEW_FILES) $(VIEWS)/constraints/func.sdc
+
+$(VIEWS)/constraints/func.sdc $(VIEWS)/constraints_for_models/func.sdc: $(CONSTRAINTS)
+	mkdir -p $(VIEWS)/constraints $(VIEWS)/constraints_for_models
+	cp constraints/*.sdc $(VIEWS)/constraints/
+	cp constraints/*.sdc $(VIEWS)/constraints_for_models/
+	sed -i '/set_driving_cell/d' $(VIEWS)/constraints_for_models/environment.sdc
+$(VIEWS)/fretwork_slow.lib $(VIEWS)/fretwork_typ.lib $(VIEWS)/fretwork_fast.lib: $(FLOW_DIR)/15_fill.odb \
+  $(FLOW_DIR)/final.spef $(VIEWS)/constraints_for_models/func.sdc flow/views.tcl flow/config.tcl
+$(VIEWS)/fretwork.lef: $(VIEWS)/fretwork_typ.lib
+	test -f $@
+$(VIEWS)/fretwork.gds: $(FLOW_DIR)/final.gds
+	cp $< $@
+$(VIEWS)/fretwork.def: $(FLOW_DIR)/final.def
+	cp $< $@
+$(VIEWS)/fretwork.v: $(FLOW_DIR)/final.v
+	cp $< $@
+$(VIEWS)/fretwork_power.v: $(FLOW_DIR)/final_power.v
+	cp $< $@
+$(VIEWS)/fretwork.spef: $(FLOW_DIR)/final.spef
+	cp $< $@
 
 # CI
 # Synthesis to the stitched global placement, the placement checks, the floorplan and scan targets on the

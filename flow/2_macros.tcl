@@ -43,8 +43,10 @@ foreach column {tip ring} x [list $west_x $east_x] {
 
 # KEEP-OUTS
 # Rows go from under the SRAMs, and a blockage keeps cells out of each halo, which is widest on the pin side.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# The rows also stop a halo short of the SRAMs' sides, because the rails that follow them would otherwise end
+# against the SRAMs' Metal1 obstructions (306 spacing faults and shorts at the router).
 lassign $sram_halo halo_left halo_bottom halo_right halo_top
+cut_rows -halo_width_x [expr {max($halo_left, $halo_right)}] -halo_width_y 0
 foreach column {tip ring} {
   foreach row {0 1 2} {
     set box [[dict get $srams $column $row] getBBox]

@@ -57,3 +57,38 @@ set place_seed 1
 set scan_chains 8
 set pclk_chain 7
 set scan_strip 15.0           ;# height of the strips that a chain snakes through
+
+# ELECTRICAL REPAIR
+set tree_fanout 8             ;# the library's fanout limit
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} ;# by level from the registers up
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8            ;# the library's fanout limit binds clock nets too
+set clock_max_skew 0.15
+set sram_clock_buffer sg13g2_buf_8
+# The branch is set on placement estimates, which read the register trees about 0.15 ns slower than extraction
+# does and the branch, mostly delay cells, about the same, so it aims 0.1 ns over the planned lead of 0.5 ns.
+set sram_clock_lead 0.6       ;# SRAM clock pins ahead of the registers' mean clock, slow corner
+set sram_clock_tolerance 0.05
+set sram_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} ;# longest first
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.1           ;# the SRAM inputs' hold at the slow corner needs it once routed
+set slew_margin 20            ;# percent of the slew limits kept in hand for extraction
+set cap_margin 20             ;# percent of the capacitance limits
+
+# ROUTING
+# Any capacity held back overflows the channel between the SRAM columns (0.1 on every layer left 1,700 tracks
+# over), so the global router plans with full layers.
+set layer_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10         ;# percent below the antenna ratios
+set route_time_limit 5400     ;# seconds of detailed routing before the router stops with what is left
+set routed_limit_margin 25    ;# percent of slew and load limits held on extracted wires, for the sign-off RC
+set rc_rules $platform/rcx_patterns.rules
+
+# FILL AND HAND-OFF
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set typical_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_libs/${sram_master}_typ_1p20V_25C.lib]
