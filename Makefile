@@ -19,6 +19,8 @@ FLOW_COMMON := flow/config.tcl flow/open.tcl $(CONSTRAINTS)
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include mk/checks.mk
+include tools/checks.mk
 
 # STAGES
 synth: $(NETLIST)

@@ -1,0 +1,12 @@
+CHECKS := $(BUILD)/checks
+
+.PHONY: scan-flush reset-check test-scan-flush test-reset-check
+
+# SCAN AND RESET CHECKS
+# The flush runs on the routed netlist, the reset check on the RTL and on the routed netlist.
+scan-flush: $(CHECKS)/scan/passed
+reset-check: $(CHECKS)/reset/rtl.passed $(CHECKS)/reset/final.passed
+
+# Each check must reject a bad input made at run time from a rule in tests/cases.
+test-scan-flush: $(CHECKS)/scan_cut/rejected $(CHECKS)/clock_mix/rejected $(CHECKS)/chain_swap/rejected
+test-reset-check: $(CHECKS)/pready_reset/rejected
