@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below came with a failing case. A second review of the
+plan, again by reading alone, added the cases S-1 to S-6. The table gives the case, its severity,
+the fix that is now in the specification, and the bench run or flow run that covers it.
+
+Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Bursts back to back at W = 4. The next burst's first beat arrives while the last windows of
+       the previous one are still being written and the solver scans the image, so the image, the
+       flags and the burst number are overwritten.
+     - serious
+     - ``fe_ready`` falls after the closing beat and stays low until the image is released. The
+       solver latches flags and number at the last-write strobe. Window results carry their own
+       group and half-bit numbers. Commits apply only between bursts.
+     - ``workload`` (every report checked against the model)
+   * - DR-2
+     - A core reset between a report's two words leaves the MCU pairing the next report's first
+       word with the lost second word.
+     - serious
+     - Bit 63 marks a report's first word.
+     - ``reset``
+   * - DR-3
+     - A commit while the core is held in reset, or a core reset in mid-traffic, loses the active
+       set without a flag.
+     - serious
+     - A pending request survives the core reset. The APB side sees every core reset, sets a
+       sticky bit and reloads the last committed set (see S-5).
+     - ``reset``
+   * - DR-4
+     - An APB reset during a pending commit clears the shadow set while the core may still copy
+       it, so the active set is torn.
+     - serious
+     - The request falls at once, and the shadow set takes its reset values two ``pclk`` cycles
+       later.
+     - ``apb``
+   * - DR-5
+     - The two-pass FSK read needs a 1,088-flop buffer.
+     - minor
+     - Reads alternate between the two pairs for each half-bit, keeping one running phasor.
+     - ``workload``, ``edges`` (pressure checked)
+   * - DR-6
+     - All six slices finish two lines in the same cycle, and the next address restarts the sums
+       before the solver has read them.
+     - minor
+     - A hold register in each slice.
+     - ``workload`` (every peak checked)
+   * - DR-7
+     - Back-to-back bursts cannot average three samples per cycle, because the solver needs a gap.
+     - minor
+     - The rate is defined within a burst, and the gap is a rule of the port (at most 800
+       cycles).
+     - ``workload`` (figures ``samples_per_kcycle`` and the gap check)
+   * - DR-8
+     - Lane counts other than 12 and 14 break the slot schedule.
+     - minor
+     - ``LANES`` is even and at least 12, and every window starts on a new beat.
+     - synthesis at 12 and elaboration at 14
+   * - DR-9
+     - An out-of-range W or shift overflows the arithmetic.
+     - minor
+     - Such writes end with ``pslverr`` and change nothing.
+     - ``registers``
+   * - DR-10
+     - The Gaussian fit divides zero by zero when a and b share a logarithm.
+     - minor
+     - A denominator that is not negative gives offset zero.
+     - ``edges``
+   * - DR-11
+     - A status read returns a torn word across a core reset.
+     - minor
+     - Snapshot data flops have no reset.
+     - open: no bench run resets the core during a snapshot yet
+   * - DR-12
+     - A report carries the next burst's flags.
+     - minor
+     - As DR-1, latched at the hand-over.
+     - ``frames``, ``workload``
+   * - S-1
+     - A burst that ends early, or a core reset in mid-burst, leaves a partial window, so the
+       last-write strobe never comes and ``fe_ready`` stays low for good.
+     - serious
+     - A burst closes at ``last`` or at the schedule's end. A partial window is dropped and the
+       strobe is always raised. Beats outside a burst are dropped until ``first``.
+     - ``frames``, ``reset``
+   * - S-2
+     - With the report queue full, the image was released before the report was queued, so the
+       next burst could overwrite it or lend its flags to the waiting report.
+     - serious
+     - The image is released only when the report has entered the queue. The gap rule allows for
+       the extra cycles.
+     - ``stalls``
+   * - S-3
+     - A commit served right after the closing beat changes the shift while the last lanes are
+       still rounding.
+     - serious
+     - A commit is served only when no burst is open and the last window has been written.
+     - ``commit``
+   * - S-4
+     - The APB side used the reset synchronizer's output, which falls asynchronously, as data.
+     - serious
+     - A ``sync_2ff`` on ``pclk`` follows the reset synchronizer before any logic reads it.
+     - structure, checked by the crossings check of the sign-off
+   * - S-5
+     - A core reset reloads a shadow set that software was part way through writing.
+     - serious
+     - The automatic reload happens only when the shadow set equals the last committed one.
+       Otherwise ``RELOAD_NEEDED`` is set and the core waits for a commit.
+     - ``reset``
+   * - S-6
+     - \|I\| + \|Q\| depends on the carrier phase, which steps between groups, so a still pen
+       moves by up to 17/256 line at a group boundary.
+     - serious
+     - A magnitude from an octant fold and three shift-and-add steps, within 0.8% at any phase.
+     - ``edges`` (position against the ideal pen)
