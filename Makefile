@@ -103,3 +103,39 @@ test-check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(BUILD)/equivalence
+
+# VERIFICATION AND SIGN-OFF
+# Each sign-off run gets its own folder, because a run empties the folder it writes.
+SIGNOFF_CONFIG := signoff/fretwork.toml
+
+.PHONY: ci bench signoff-function signoff-early signoff doc-picture
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+signoff-early: $(FLOW_DIR)/ci/checked
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/ci/placed.def --out $(BUILD)/signoff/early
+
+# The landing check: the bench and its mutants, the flow to the stitched global placement with its
+# checks and the equivalence proof, the floorplan and scan targets, and the early constraint check.
+ci: signoff-function ci-place test-check-floorplan signoff-early
+
+# README PICTURE
+# The committed picture of the routed block is made here from the final DEF.
+doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE=final PICTURE_WIDTH=640 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_doc.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture_doc.log; exit 1; }
+
+# FEED POINTS
+# Where the chip's TopMetal2 straps are taken to cross the block's TopMetal1 straps, for the drop check.
+signoff/feed_points.toml: $(FLOW_DIR)/final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $(FLOW_DIR)/final.def $@
+
+# FULL SIGN-OFF
+# The sign-off command on the routed layout, then the project's own checks of what it does not measure.
+signoff: final signoff/feed_points.toml scan-flush reset-check power-targets check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/fretwork

@@ -8,4 +8,6 @@ read_def $checkpoints/$layout.def
 foreach net [[ord::get_db_block] getNets] {
   foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -width 1600 $reports/$layout.png
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set image [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$reports/$layout.png"}]
+save_image -width $width $image

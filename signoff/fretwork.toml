@@ -1,4 +1,4 @@
-include = "signoff/fretwork.limits.toml"
+include = ["signoff/fretwork.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 
@@ -60,3 +60,28 @@ from = ["presetn"]
 to = ["u_apb_regs.u_reset_sync_apb.stage1_q", "u_apb_regs.u_reset_sync_apb.stage2_q"]
 modes = ["func"]
 reason = "the APB reset is released through a reset synchronizer on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so in scan the tester drives the resets straight from the ports"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["fe_data[59]", "fe_data[60]", "fe_data[61]", "fe_data[62]", "fe_data[63]"]
+reason = "reserved bits of the front-end beat, which the block ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB accesses are whole words, so the byte offset is ignored"
+
+# POWER
+# The workload's window starts after configuration and ends after the last report.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

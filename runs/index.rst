@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst slacks in ns at the
+slow corner (hold also at the fast corner where it was measured), TNS in ns, overflow in global
+routing tracks, DRC as the detailed router's count, and area as the core in mm2 with the placed
+utilization. Figures before the clock tree use ideal clocks.
+
+===================  =================  ==========  =====  ================  ========  =====  ==============
+run                  stage reached      setup WNS   TNS    hold              overflow  DRC    area
+===================  =================  ==========  =====  ================  ========  =====  ==============
+place-1              detailed place     +0.116      0      -0.665 / -0.275   0 (est.)  n/a    3.14, 57.5%
+cts-1                clock tree         -1.245      --     -0.220 / -0.086   n/a       n/a    3.14, 58.4%
+cts-2                clock repair       +1.319      0      +0.163 / +0.100   n/a       n/a    3.14, 58.4%
+groute-1             global route       --          --     --                6,459     n/a    3.14, 58.5%
+groute-2             global route       +1.273      0      +0.180 / +0.101   0         n/a    3.14, 58.5%
+route-1              detailed route     --          --     --                0         306    3.14, 58.5%
+route-2              fill               +1.290      0      +0.132 / +0.059   0         0      3.14, 58.5%
+signoff-pd1          partial sign-off   +1.2        0      recovery -1.10    0         0      3.14, 58.5%
+signoff-pd4          partial sign-off   +1.218      0      +0.182 / +0.064   0         0      3.14, 58.5%
+===================  =================  ==========  =====  ================  ========  =====  ==============
+
+Records:
+
+- ``place-1.rst``: first placement of the full netlist
+- ``cts.rst``: clock tree and the SRAM branch
+- ``route.rst``: global and detailed routing
+- ``signoff-partial.rst``: the first partial sign-off runs
