@@ -69,3 +69,5 @@ $(BUILD)/equivalence/passed: tools/eqcheck/job.yaml $(NETLIST)
 	cd $$work && status=0 && eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	tail -3 eqcheck.log; test $$status -eq 0
 	touch $@
+
+include tools/power.mk

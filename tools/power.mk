@@ -1,0 +1,58 @@
+POWER_DIR := $(BUILD)/checks/power
+POWER_RUNS := workload idle quarter
+POWER_CHECK := python3 scripts/power_targets.py
+POWER_BENCH := $(shell $(POWER_CHECK) bench-files)
+POWER_SIMULATOR := poppy sim --threads $(THREADS) --build-threads $(THREADS)
+POWER_MODELS := -DFUNCTIONAL -nospecify \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+.PHONY: power-targets test-power-targets
+.PRECIOUS: $(POWER_DIR)/%.rtl.log $(POWER_DIR)/%.window $(POWER_DIR)/%.vcd
+
+# POWER TARGETS (poppy, laypnr)
+power-targets: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt)
+	$(POWER_CHECK) check --dir $(POWER_DIR)
+
+# The RTL run finds the window, which the netlist run then dumps. The check holds the two runs' windows equal.
+# Poppy warns once for every tree buffer that shares its name with its net, so log tails leave warnings out.
+$(POWER_DIR)/%.rtl.log: $(RTL_LIST) $(RTL_SOURCES) $(POWER_BENCH) design.json
+	mkdir -p $(@D)
+	$(POWER_SIMULATOR) $(POWER_MODELS) -f $(RTL_LIST) $(POWER_BENCH) --top fretwork_tb \
+	  $$($(POWER_CHECK) plusargs $*) > $@ 2>&1 || { grep -v "warning:" $@ | tail -20; exit 1; }
+$(POWER_DIR)/%.window: $(POWER_DIR)/%.rtl.log
+	$(POWER_CHECK) window $< > $@
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window $(FLOW_DIR)/final.v scripts/activity_window.sv $(POWER_BENCH)
+	plusargs=$$($(POWER_CHECK) plusargs $*) && \
+	$(POWER_SIMULATOR) $(POWER_MODELS) $(FLOW_DIR)/final.v $(POWER_BENCH) scripts/activity_window.sv \
+	  --top fretwork_tb --top activity_window $$plusargs $$(cat $<) +activity_file=$@ > $(@D)/$*.sim.log 2>&1 \
+	  || { grep -v "warning:" $(@D)/$*.sim.log | tail -20; exit 1; }
+
+$(POWER_DIR)/%.activity.txt: $(POWER_DIR)/%.vcd scripts/power_targets.tcl flow/config.tcl constraints/func.sdc \
+  $(FLOW_DIR)/final.spef
+	POWER_RUN=$* POWER_DIR=$(@D) $(ROUTER) scripts/power_targets.tcl > $(@D)/$*.router.log 2>&1 \
+	  || { tail -20 $(@D)/$*.router.log; exit 1; }
+
+# The check must fail when the pen-absent limit is 1% of full load, and when the idle dump has lost its clock.
+test-power-targets: $(POWER_DIR)/limit_1pct/rejected $(POWER_DIR)/no_clock/rejected
+
+$(POWER_DIR)/limit_1pct/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt)
+	mkdir -p $(@D)
+	$(POWER_CHECK) check --dir $(POWER_DIR) --idle-limit 1 --summary $(@D)/summary.txt > /dev/null; test $$? -eq 1
+	grep "^FAIL  pen absent" $(@D)/summary.txt
+	touch $@
+
+$(POWER_DIR)/no_clock/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt) tests/cases/power_no_clock.sed
+	rm -rf $(@D) && mkdir -p $(@D)
+	ln -s $(abspath $(POWER_DIR))/workload.* $(abspath $(POWER_DIR))/quarter.* $(@D)/
+	cp $(POWER_DIR)/idle.rtl.log $(POWER_DIR)/idle.sim.log $(POWER_DIR)/idle.window $(@D)/
+	sed -f tests/cases/power_no_clock.sed $(POWER_DIR)/idle.vcd > $(@D)/idle.vcd
+	! cmp -s $(POWER_DIR)/idle.vcd $(@D)/idle.vcd
+	POWER_RUN=idle POWER_DIR=$(@D) $(ROUTER) scripts/power_targets.tcl > $(@D)/idle.router.log 2>&1 \
+	  || { tail -20 $(@D)/idle.router.log; exit 1; }
+	$(POWER_CHECK) check --dir $(@D) > $(@D)/check.txt; test $$? -eq 1
+	grep "^FAIL  idle: the clock clk is missing" $(@D)/check.txt
+	touch $@
