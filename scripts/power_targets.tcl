@@ -1,0 +1,130 @@
+source flow/config.tcl
+set run $::env(POWER_RUN)
+set power_dir $::env(POWER_DIR)
+set clock_gate_cell sg13g2_slgcp_1
+set bench_scope fretwork_tb/dut
+
+# ROUTED BLOCK AT THE SLOW CORNER
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $checkpoints/final.v
+link_design fretwork
+read_sdc $sdc_func
+read_spef $checkpoints/final.spef
+
+# ACTIVITY WINDOW
+set channel [open $power_dir/$run.window]
+set window [read $channel]
+close $channel
+if {![regexp {\+activity_from_ns=([0-9.]+)} $window -> from_ns] || ![regexp {\+activity_to_ns=([0-9.]+)} $window -> to_ns]} {
+  error "no activity window in $power_dir/$run.window"
+}
+set window_s [expr {($to_ns - $from_ns) * 1e-9}]
+
+# The dump's time step comes from its header, which ends before the first time mark.
+set vcd $power_dir/$run.vcd
+set channel [open $vcd]
+set header ""
+while {[gets $channel line] >= 0} {
+  append header $line " "
+  if {[string match {*$enddefinitions*} $line]} { break }
+}
+close $channel
+if {![regexp {\$timescale\s+([0-9]+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $header -> step unit]} {
+  error "no time scale in $vcd"
+}
+set step_ns [expr {$step * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]}]
+
+# The dump closes with every net turned unknown at the window's end, so reading stops one step short.
+read_vcd -nets -scope $bench_scope -begin_time [expr {round($from_ns / $step_ns)}] \
+  -end_time [expr {round($to_ns / $step_ns) - 1}] $vcd
+
+# POWER
+report_activity_annotation > $power_dir/$run.annotation.txt
+report_power -digits 6 > $power_dir/$run.power.txt
+report_power -digits 6 -format json > $power_dir/$run.power.json
+report_power -digits 6 -instances [get_cells -filter "ref_name == $sram_master" *] > $power_dir/$run.macros.txt
+
+# CLOCK TRACE
+# Walks a clock net up to its port and counts the clock gates on the way. Buffers, inverters and delay
+# cells are passed; any other driver stops the check, because the share of gated flops would then be a guess.
+set clock_trace [dict create]
+proc trace_clock {net} {
+  global clock_trace clock_gate_cell
+  set name [get_full_name $net]
+  if {[dict exists $clock_trace $name]} {
+    return [dict get $clock_trace $name]
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 0} {
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports] != 1} {
+      error "clock net $name has neither a driving cell nor one port"
+    }
+    set result [list 0 [get_full_name $ports]]
+  } else {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master eq $clock_gate_cell} {
+      set inputs [get_pins -of_objects $cell -filter "name == CLK"]
+    } else {
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    if {[llength $inputs] != 1} {
+      error "clock net $name is driven by [get_full_name $cell] ($master), which is no buffer or clock gate"
+    }
+    lassign [trace_clock [get_nets -of_objects $inputs]] gates root
+    if {$master eq $clock_gate_cell} {
+      incr gates
+    }
+    set result [list $gates $root]
+  }
+  dict set clock_trace $name $result
+  return $result
+}
+
+# ROOT CLOCKS
+set summary [open $power_dir/$run.activity.txt w]
+puts $summary "run $run"
+puts $summary "window_ns $from_ns $to_ns"
+puts $summary "libraries $slow_libs"
+foreach clock [all_clocks] {
+  set port [get_full_name [get_property $clock sources]]
+  dict set root_period $port [get_property $clock period]
+  dict set flops $port 0
+  dict set gated $port 0
+  dict set rising $port 0.0
+}
+
+# FLOPS
+# Flops on an ungated branch take the constraint's clock activity in place of the dump's, which is the same
+# count of edges.
+set flop_table [open $power_dir/$run.flops.tsv w]
+puts $flop_table "flop\troot\tgates\trising_edges"
+set without_activity 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq $sram_master} {
+    continue
+  }
+  lassign [trace_clock [get_nets -of_objects $pin]] gates root
+  lassign [get_property $pin activity] density duty origin
+  if {$origin ni {vcd clock}} {
+    incr without_activity
+  }
+  if {![dict exists $flops $root]} {
+    error "[get_full_name $cell] is clocked from $root, which carries no clock"
+  }
+  set edges [expr {$density * $window_s / 2.0}]
+  dict incr flops $root
+  dict incr gated $root [expr {$gates > 0}]
+  dict set rising $root [expr {[dict get $rising $root] + $edges}]
+  puts $flop_table "[get_full_name $cell]\t$root\t$gates\t[format %.1f $edges]"
+}
+close $flop_table
+
+puts $summary "flop_clock_pins_without_activity $without_activity"
+dict for {port period} $root_period {
+  puts $summary [format "root %s period_ns %s flops %d gated %d rising_edges %.1f" $port $period \
+    [dict get $flops $port] [dict get $gated $port] [dict get $rising $port]]
+}
+close $summary

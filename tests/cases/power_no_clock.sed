@@ -1,0 +1,1 @@
+s/^\(\$var wire 1 [^ ]* \)clk \$end$/\1clk_lost $end/
