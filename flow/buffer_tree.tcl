@@ -94,7 +94,8 @@ proc buffer_tree {net_name prefix fanout masters} {
       set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex [pin_centre $pin] 1 }]] / double([llength $group]))}]
       $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
+      # Verilog keeps nets and instances in one name space, so the net takes a suffix.
+      set output [odb::dbNet_create $block ${name}_out]
       foreach pin $group {
         $pin disconnect
         $pin connect $output
