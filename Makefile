@@ -114,7 +114,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff-early: $(FLOW_DIR)/ci/checked
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/ci/placed.def --out $(BUILD)/signoff/early

@@ -85,3 +85,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# DRC
+# The kit's extra rules run on one core and take over an hour at this size; the release leaves them
+# out above 10,000 cells too.
+[decks]
+extra_rules = false
