@@ -29,6 +29,11 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set rows [expr {int(round($core_area / $core_width / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
+
+# The outline was fixed from the frozen netlist at RTL freeze, and later netlists keep it.
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline sites rows
+}
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 
 # TRACKS

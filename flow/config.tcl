@@ -24,6 +24,7 @@ set site CoreSite
 set utilization 0.56          ;# cells with scan flops and SRAMs over the core
 set aspect 1.6                ;# core width over height
 set core_margin 30.0          ;# die to core, room for the supply ring
+set frozen_outline {4673 371} ;# sites and rows of the core at RTL freeze: 2243.04 by 1402.38 um
 set scan_flop sg13g2_sdfrbpq_1
 set scan_flop_sizes {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ;# placement may size them up before the stitch
 set plain_flops {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
