@@ -82,7 +82,7 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - A status read returns a torn word across a core reset.
      - minor
      - Snapshot data flops have no reset.
-     - open: no bench run resets the core during a snapshot yet
+     - ``reset`` (core resets at 16 points of a waiting status read)
    * - DR-12
      - A report carries the next burst's flags.
      - minor

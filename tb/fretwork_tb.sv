@@ -160,6 +160,8 @@ module fretwork_tb;
   int      apb_completed = 0;
   logic [31:0] apb_read_data;
   bit      apb_error;
+  realtime apb_completed_time = 0;
+  realtime core_reset_time = 0;
   int      worst_gap = -1;
   int      core_reset_edges = 0;
   int      apb_reset_edges = 0;
@@ -191,6 +193,7 @@ module fretwork_tb;
 
   // Queued and half-sent reports die with the core, and the next word must open a report.
   always @(negedge rst_n) begin
+    core_reset_time = $realtime;
     foreach (models[i])
       models[i].core_reset();
     expected.delete();
@@ -465,6 +468,7 @@ module fretwork_tb;
         fail("pready or pslverr is not low in APB reset");
     end else if (psel === 1'b1 && penable === 1'b1 && pready === 1'b1) begin
       apb_completed++;
+      apb_completed_time = $realtime;
       apb_read_data = prdata;
       apb_error = (pslverr === 1'b1);
     end
@@ -696,10 +700,12 @@ module fretwork_tb;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_data;
   bit          apb_request_error;
+  bit          apb_request_either;   // either response is allowed, and apb_result_error tells which
   bit          apb_request_check;
   logic [31:0] apb_request_value;
   logic [31:0] apb_request_mask;
   logic [31:0] apb_result;
+  bit          apb_result_error;
 
   initial begin
     int previous;
@@ -729,6 +735,7 @@ module fretwork_tb;
       end
       apb_result = apb_read_data;
       error = apb_error;
+      apb_result_error = error;
       psel = 1'b0;
       penable = 1'b0;
       pwrite = 1'b0;
@@ -737,11 +744,13 @@ module fretwork_tb;
                        apb_request_address, apb_request_data, apb_result, error, waits));
       if (apb_strict && waits != 0 && !(apb_request_address[11:2] == STATUS_ADDRESS[11:2] && !apb_request_write))
         fail($sformatf("APB access to %03h took %0d wait states", apb_request_address, waits));
-      if (error != apb_request_error)
+      if (!apb_request_either && error != apb_request_error)
         fail($sformatf("APB %s %03h: pslverr %0d, expected %0d", apb_request_write ? "write to" : "read of",
                        apb_request_address, error, apb_request_error));
       if (!apb_request_write && error && apb_result !== 32'h0)
         fail($sformatf("APB read of %03h with pslverr returned %08h", apb_request_address, apb_result));
+      if (!apb_request_write && $isunknown(apb_result))
+        fail($sformatf("APB read of %03h returned an unknown word %08h", apb_request_address, apb_result));
       if (apb_request_check && ((apb_result ^ apb_request_value) & apb_request_mask) !== 32'h0)
         fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", apb_request_address, apb_result,
                        apb_request_value, apb_request_mask));
@@ -750,11 +759,12 @@ module fretwork_tb;
   end
 
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data, bit expect_error,
-                              bit check, logic [31:0] value, logic [31:0] mask);
+                              bit check, logic [31:0] value, logic [31:0] mask, bit either = 1'b0);
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
     apb_request_error = expect_error;
+    apb_request_either = either;
     apb_request_check = check;
     apb_request_value = value;
     apb_request_mask = mask;
@@ -773,6 +783,13 @@ module fretwork_tb;
 
   task automatic apb_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
     apb_transfer(1'b0, address, 32'h0, 1'b0, 1'b1, value, mask);
+  endtask
+
+  // A read whose response may be OKAY or an error
+  task automatic apb_read_either(input logic [11:0] address, output logic [31:0] data, output bit error);
+    apb_transfer(1'b0, address, 32'h0, 1'b0, 1'b0, 32'h0, 32'h0, 1'b1);
+    data = apb_result;
+    error = apb_result_error;
   endtask
 
   task automatic next_pclk();
@@ -836,6 +853,19 @@ module fretwork_tb;
     end while (data[0] === 1'b1 && polls < 20000);
     if (data[0] !== 1'b0)
       fail("COMMIT.PENDING never cleared");
+  endtask
+
+  // The APB side sees a core reset a few pclk cycles late, so PENDING is read only after EVENTS shows it.
+  task automatic wait_core_reset_seen();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(EVENTS_ADDRESS, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 20);
+    if (data[0] !== 1'b1)
+      fail("EVENTS.CORE_RESET did not set after a core reset");
   endtask
 
   task automatic commit_set(config_t set);
@@ -1270,6 +1300,108 @@ module fretwork_tb;
     send_burst(random_pen(reset_set, "reset"), 4, no_faults(), 0, 1, plain_intent("committed in reset"));
     wait_drained();
     check_quiet_status();
+
+    cut_status_reads(reset_set);
+    cut_commits();
+  endtask
+
+  // A core reset lands at a different clk edge of each STATUS read, from its setup phase to past its end.
+  // The read must end with an error and zero, or with a whole snapshot from before or after the reset.
+  task automatic cut_status_reads(config_t set);
+    realtime widths [3] = '{3.0, 40.0, 300.0};
+    burst_faults_t faults;
+    logic [31:0] settled;
+    logic [31:0] data;
+    bit error;
+    int cut_waiting = 0;
+    int cut_okay = 0;
+    faults = no_faults();
+    faults.lane_fault_beat = 1;
+    faults.early_last_beat = 2;
+    apb_write(EVENTS_ADDRESS, 32'h3);
+    for (int step = 0; step < 16; step++) begin
+      // Status with most bits set
+      send_stray(random_pen(set, "stray"), 4, 100, 1 + step % 3);
+      send_burst(random_pen(set, "short"), 4, faults, 0, 1, plain_intent("short burst before a cut read"));
+      wait_drained();
+      settled = {16'h0, models[0].status_word()};
+      check_quiet_status();
+
+      fork
+        apb_read_either(STATUS_ADDRESS, data, error);
+        begin
+          wait (psel === 1'b1);
+          repeat (step) @(posedge clk);
+          core_reset(widths[step % 3]);
+        end
+      join
+
+      if (apb_completed_time <= core_reset_time) begin
+        if (error || data !== settled)
+          fail($sformatf("STATUS read before a core reset returned %08h (error %0d), expected %08h",
+                         data, error, settled));
+      end else begin
+        cut_waiting++;
+        if (!error) begin
+          cut_okay++;
+          if (data !== settled && data !== 32'h0000_0000 && data !== 32'h0000_0100)
+            fail($sformatf("STATUS read cut by a core reset returned %08h, neither %08h nor a word after the reset",
+                           data, settled));
+        end
+      end
+
+      // Reload of the clean set
+      wait_core_reset_seen();
+      wait_pending_clear();
+      wait_ready(1000);
+      foreach (models[i])
+        models[i].load(committed);
+      apb_check(EVENTS_ADDRESS, 32'h1);
+      apb_write(EVENTS_ADDRESS, 32'h1);
+      check_quiet_status();
+    end
+    note($sformatf("%0d STATUS reads cut by a core reset, %0d of them OKAY", cut_waiting, cut_okay));
+    if (cut_waiting < 8)
+      fail($sformatf("only %0d of the STATUS reads were still waiting when the core reset came", cut_waiting));
+    if (cut_waiting == cut_okay)
+      fail("no STATUS read cut by a core reset ended with an error");
+    check_quiet_status();
+  endtask
+
+  // A core reset lands at a different point of each commit's handshake. Whether the commit was taken
+  // before the reset or is served after it, the core must end up running on the new set.
+  task automatic cut_commits();
+    realtime widths [3] = '{3.0, 40.0, 300.0};
+    int offsets [5] = '{1, 5, 9, 13, 18};
+    config_t next_set;
+    foreach (offsets[n]) begin
+      next_set = make_set(32'h1000_0000 + 32'h0080_0000 * (n + 1), 32'h0800_0000 - 32'h0040_0000 * (n + 1), 4,
+                          run_shift - n % 3);
+      write_set(next_set);
+      commit_busy = 1'b1;
+      fork
+        apb_write(COMMIT_ADDRESS, 32'h1);
+        begin
+          wait (psel === 1'b1);
+          repeat (offsets[n]) @(posedge clk);
+          core_reset(widths[n % 3]);
+        end
+      join
+      wait_core_reset_seen();
+      wait_pending_clear();
+      committed = shadow;
+      commit_busy = 1'b0;
+      wait_ready(1000);
+      foreach (models[i])
+        models[i].load(committed);
+      apb_check(COMMIT_ADDRESS, 32'h2);
+      apb_check(EVENTS_ADDRESS, 32'h1);
+      apb_write(EVENTS_ADDRESS, 32'h1);
+      send_burst(random_pen(next_set, "reset"), 4, no_faults(), 0, 1,
+                 plain_intent($sformatf("commit cut at clk edge %0d", offsets[n])));
+      wait_drained();
+    end
+    check_quiet_status();
   endtask
 
   task automatic test_apb_reset();
@@ -1358,6 +1490,27 @@ module fretwork_tb;
         fail("the race left more than one candidate set");
     end
     check_quiet_status();
+
+    // APB reset inside a core reset, released first as at power-up
+    fork
+      core_reset(800.0);
+      begin
+        apb_idle(6);
+        apb_reset(60.0);
+        apb_idle(6);
+        apb_check(EVENTS_ADDRESS, 32'h3);
+        apb_check(COMMIT_ADDRESS, 32'h0);
+        apb_read(STATUS_ADDRESS, data, 1'b1);
+      end
+    join
+    ready_low_reason = "the core has no set after an APB reset inside a core reset";
+    expect_ready_low = 1'b1;
+    wait_cycles(100);
+    apb_check(EVENTS_ADDRESS, 32'h3);
+    apb_write(EVENTS_ADDRESS, 32'h3);
+    commit_set(set);
+    wait_ready(200);
+    check_quiet_status();
   endtask
 
   task automatic test_malformed();
@@ -1406,6 +1559,8 @@ module fretwork_tb;
   task automatic test_edges();
     config_t set;
     pen p;
+    string near_edge [11] = '{"row1_col1", "row2_col2", "row4_col4", "row8_col8", "row16_col16", "row32_col32",
+                              "row23_col7", "row39_col35", "row51_col37", "row53_col38", "row54_col20"};
     intent_t intent;
     int degenerate_before;
     set = standard_set();
@@ -1429,6 +1584,12 @@ module fretwork_tb;
     // Empty image
     p = load_pen("silent");
     send_burst(p, 4, no_faults(), 0, 1, plain_intent("silent"));
+
+    // Peaks one bit away from the first or last line of their axes
+    foreach (near_edge[n]) begin
+      p = load_pen(near_edge[n]);
+      send_burst(p, 4, no_faults(), 0, 1, ideal_intent(p, 0, 1'b1, 4'b0000));
+    end
 
     // Equal logarithms, d of 0
     degenerate_before = models[0].degenerate_fits;
@@ -1641,10 +1802,10 @@ module fretwork_tb;
       "workload": begin watchdog_cycles = 40000;  test_workload();   end
       "stalls":   begin watchdog_cycles = 60000;  run_shift = 9;  test_stalls();     end
       "commit":   begin watchdog_cycles = 50000;  test_commit();     end
-      "reset":    begin watchdog_cycles = 60000;  run_shift = 8;  test_core_reset(); end
+      "reset":    begin watchdog_cycles = 120000; run_shift = 8;  test_core_reset(); end
       "apb":      begin watchdog_cycles = 60000;  test_apb_reset();  end
       "frames":   begin watchdog_cycles = 60000;  run_shift = 12; test_malformed();  end
-      "edges":    begin watchdog_cycles = 30000;  test_edges();      end
+      "edges":    begin watchdog_cycles = 120000; test_edges();      end
       "idle":     begin watchdog_cycles = 30000;  test_idle();       end
       "quarter":  begin watchdog_cycles = 50000;  run_shift = 14; test_quarter();    end
       "registers": begin watchdog_cycles = 30000; test_registers();  end
