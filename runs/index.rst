@@ -18,6 +18,9 @@ route-1              detailed route     --          --     --                0  
 route-2              fill               +1.290      0      +0.132 / +0.059   0         0      3.14, 58.5%
 signoff-pd1          partial sign-off   +1.2        0      recovery -1.10    0         0      3.14, 58.5%
 signoff-pd4          partial sign-off   +1.218      0      +0.182 / +0.064   0         0      3.14, 58.5%
+signoff-full1        full sign-off      --          --     --                0         --     3.14, 58.5%
+signoff-full2        full sign-off      +1.218      0      +0.182 / +0.064   0         0      3.14, 58.5%
+signoff-full3        full sign-off      +1.218      0      +0.182 / +0.064   0         0      3.14, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -26,3 +29,4 @@ Records:
 - ``cts.rst``: clock tree and the SRAM branch
 - ``route.rst``: global and detailed routing
 - ``signoff-partial.rst``: the first partial sign-off runs
+- ``signoff-full.rst``: the full sign-off runs in both modes
