@@ -58,6 +58,10 @@ set place_seed 1
 set scan_chains 8
 set pclk_chain 7
 set scan_strip 15.0           ;# height of the strips that a chain snakes through
+set place_guides 1            ;# boxes each unit in its band for the first global placement pass
+set guide_density 0.6         ;# sizes the boxes
+set guide_fanout_limit 16     ;# nets wider than this hand no gate to a unit
+set solver_band 190.0         ;# solver and first slices, under the SRAM block
 
 # ELECTRICAL REPAIR
 set tree_fanout 8             ;# the library's fanout limit
