@@ -36,7 +36,7 @@ pslverr       out  1      pclk     APB error response
 test_mode     in   1               test mode: clock gates open, reset synchronizers bypassed
 scan_en       in   1               scan shift enable
 scan_in       in   8               scan chain inputs
-scan_out      out  8      clk/pclk scan chain outputs (chain 7 is the ``pclk`` chain)
+scan_out      out  8      both     scan chain outputs (chain 7 is the ``pclk`` chain)
 ============  ===  =====  =======  =============================================================
 
 In functional operation ``test_mode`` and ``scan_en`` are held low. All outputs are driven from

@@ -212,12 +212,12 @@ reads it before the second stage.
 Clocks, modes and test
 ----------------------
 
-=======  ===========  ====================  ==========================================
-clock    period       domain                in scan shift
-=======  ===========  ====================  ==========================================
-clk      8.695 ns     everything else       40 ns
-pclk     20 ns        APB slave, shadow set 40 ns
-=======  ===========  ====================  ==========================================
+=======  ===========  ========================  ==============
+clock    period       domain                    in scan shift
+=======  ===========  ========================  ==============
+clk      8.695 ns     everything else           40 ns
+pclk     20 ns        APB slave, shadow set     40 ns
+=======  ===========  ========================  ==============
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high). Every flop is
 a scan flop (``sg13g2_sdfrbpq_1``) on one of eight chains. Chain 7 holds the ``pclk`` flops, so no

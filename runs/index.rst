@@ -21,6 +21,9 @@ signoff-pd4          partial sign-off   +1.218      0      +0.182 / +0.064   0  
 signoff-full1        full sign-off      --          --     --                0         --     3.14, 58.5%
 signoff-full2        full sign-off      +1.218      0      +0.182 / +0.064   0         0      3.14, 58.5%
 signoff-full3        full sign-off      +1.218      0      +0.182 / +0.064   0         0      3.14, 58.5%
+guides-1             clock tree         -11         --     --                n/a       n/a    3.14
+guides-2             fill               +1.381      0      +0.196 / +0.078   0         0      3.14, 58.5%
+signoff-full4        full sign-off      +1.362      0      +0.269 / +0.085   0         0      3.14, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -30,3 +33,4 @@ Records:
 - ``route.rst``: global and detailed routing
 - ``signoff-partial.rst``: the first partial sign-off runs
 - ``signoff-full.rst``: the full sign-off runs in both modes
+- ``guides.rst``: unit placement guides
