@@ -258,8 +258,17 @@ south, flush with the north edge of the core:
 - halos of 8 um on the pin side and 4 um elsewhere, kept free of cells.
 
 The SRAM block is 1,619 um wide and 694 um tall. Below it the core holds about 708 um for the lane
-band and the solver, and beside it two strips of about 312 um. ``fe_if``, ``ref_gen`` and
-``writeback`` sit at the centre of the lane band above the front-end pins.
+band and the solver band (190 um), and beside it two strips of about 312 um. Placement guides,
+found from each unit's register names, seed global placement:
+
+- ``fe_if``, ``ref_gen`` and ``writeback`` at the centre of the lane band above the front-end pins,
+  with lanes 5 to 0 to the west and lanes 6 to 11 to the east, in chain order;
+- the solver centred in its band under the SRAM block;
+- each slice under its own SRAM's pins, in the row channels for the upper two rows;
+- ``apb_regs`` in the north-west strip and ``report_queue`` in the north-east strip, under their
+  pins.
+
+The guides are removed before the timing-driven pass, which starts from the guided places.
 
 ======================  =================================================
 pins                    edge
@@ -290,7 +299,7 @@ Clock tree
 The clock enters at the south centre. A trunk rises through the centre and feeds the unit clock
 gates, so that only the trunk toggles when the block is idle. The six SRAM clock pins hang on their
 own branch, taken off the trunk ahead of the register tree, so that they see the edge about 0.5 ns
-before the registers at the slow corner. That gives the read path margin, because the SRAM's clock
+before the registers at the slow corner (0.65 ns in the signed-off layout). That gives the read path margin, because the SRAM's clock
 to output is 6.42 ns. The fanout limit of the library, 8, binds the tree too.
 
 Timing budgets
