@@ -24,6 +24,7 @@ signoff-full3        full sign-off      +1.218      0      +0.182 / +0.064   0  
 guides-1             clock tree         -11         --     --                n/a       n/a    3.14
 guides-2             fill               +1.381      0      +0.196 / +0.078   0         0      3.14, 58.5%
 signoff-full4        full sign-off      +1.362      0      +0.269 / +0.085   0         0      3.14, 58.5%
+drc_extra2           DRC, extra rules   --          --     --                --        0      3.14, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:

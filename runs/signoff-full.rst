@@ -38,5 +38,7 @@ mutants caught, all      27 of 30      27 of 30      27 of 30
 mutants caught, control  19 of 20      19 of 20      19 of 20
 =======================  ============  ============  ============
 
-Not run: the kit's extra DRC rules and the density rules. The drop is computed with feed points
+The kit's extra DRC rules take over half an hour on this GDS, so the full runs leave them out. A
+run of the DRC check alone with them (``drc_extra2``, 2,315 s, on the GDS of full4) passed with no
+marker, as an earlier one (``drc_extra``) had on the GDS of full3. Not run: the density rules. The drop is computed with feed points
 on an assumed chip grid (see *Integration notes*, *Supplies*).
