@@ -244,8 +244,9 @@ Floorplan
 The outline is derived from the synthesized netlist. Standard cells with scan flops need 0.861
 mm2 and the six SRAMs 0.901 mm2. At 56% utilization (cells and macros over the core) the core is
 3.14 mm2, which at 1.6:1 gives 2,243 by 1,402 um. A margin of 30 um on every side holds the supply
-ring, so the die is about 2,303 by 1,462 um. The outline is fixed from the frozen netlist at RTL
-freeze.
+ring, so the die is about 2,303 by 1,462 um. The RTL was frozen at commit 014eca6, its last RTL
+change, and the outline was fixed from that netlist at commit 5af93a1: die area at most 3,367,920
+um2, a limit of the sign-off.
 
 The SRAMs are strips of 784.5 by 191.3 um whose pins all lie on the bottom edge on Metal2, and
 they block Metal1 to Metal4. Only Metal5, which runs east and west, can cross them, so north-south

@@ -75,3 +75,8 @@ max = 1000
 figure = "macro_area_um2"
 min = 900614
 max = 900615
+
+# Outline fixed at RTL freeze: die 2,303.04 x 1,462.38 um (core 2,243.04 x 1,402.38 um at 56% and 1.6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 3367920
