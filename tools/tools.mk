@@ -71,3 +71,38 @@ $(BUILD)/equivalence/passed: tools/eqcheck/job.yaml $(NETLIST)
 	touch $@
 
 include tools/power.mk
+
+# UNIT COUNT (gatesyn)
+# synth.tcl runs twice in folders of its own: once with every module kept, which counts each unit, and once
+# flat, which repeats the flow's netlist for comparison.
+UNIT_DIR := $(BUILD)/unit_count
+UNIT_COUNT := python3 scripts/unit_count.py --liberty $(SLOW_CELL_LIB)
+
+.PHONY: unit-count test-unit-count
+
+unit-count: $(UNIT_DIR)/units.txt
+	cat $<
+
+$(UNIT_DIR)/%/instances.tsv: $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc $(CONSTRAINTS) tools/synth.tcl \
+  tools/unit_count.tcl
+	mkdir -p $(@D)
+	gatesyn tools/unit_count.tcl $(RTL_LIST) $(@D) constraints/func.sdc $(THREADS) $* > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep "FLOW-040" $(@D)/synth.log
+
+$(UNIT_DIR)/units.txt: $(UNIT_DIR)/kept/instances.tsv $(UNIT_DIR)/flat/instances.tsv scripts/unit_count.py
+	$(UNIT_COUNT) --kept $(UNIT_DIR)/kept --flat $(UNIT_DIR)/flat > $@
+
+# The count must fail on a flat count report that lacks the top's section, and on one with a cut line.
+test-unit-count: $(UNIT_DIR)/unit_counts_other_top/rejected $(UNIT_DIR)/unit_counts_cut_line/rejected
+
+$(UNIT_DIR)/unit_counts_other_top/rejected: MESSAGE := no section for fretwork
+$(UNIT_DIR)/unit_counts_cut_line/rejected: MESSAGE := unparsed line
+$(UNIT_DIR)/%/rejected: tests/cases/%.txt $(UNIT_DIR)/kept/instances.tsv $(UNIT_DIR)/flat/instances.tsv \
+  scripts/unit_count.py
+	rm -rf $(@D) && mkdir -p $(@D)/flat
+	ln -s $(abspath $(UNIT_DIR))/flat/instances.tsv $(@D)/flat/instances.tsv
+	cp $< $(@D)/flat/cell_counts.txt
+	$(UNIT_COUNT) --kept $(UNIT_DIR)/kept --flat $(@D)/flat > $(@D)/count.txt 2>&1; test $$? -eq 1
+	grep "^FAIL: .*$(MESSAGE)" $(@D)/count.txt
+	touch $@
