@@ -231,12 +231,101 @@ Size and lane count
 -------------------
 
 The lane count is the main area parameter. A lane needs four cycles per sample and beats bring
-three samples, so ``LANES`` must be even and at least 12, and 12 and 14 were the candidates. The
-first full synthesis with 12 lanes gave 46,730 cells, 7,592 of them flops, against a planned
-32,000. Fourteen lanes would add about 4,500 cells, so 12 lanes lie nearer the planned size and are
-the delivered configuration. We expect the excess to come mostly from the lanes (about 2,240 cells
-each, against 1,600 planned), from the six magnitude units of the slices, and from the solver's
-registers (1,211 flops against 700). The locked size bar of the sign-off is 64,000 cells.
+three samples, so ``LANES`` must be even and at least 12, and 12 and 14 were the candidates. A lane
+costs about 2,300 cells, so 14 lanes would come to about 51,400 cells against 46,785 for 12. Twelve
+lanes lie nearer the planned size and are the delivered configuration. The locked size bar of the
+sign-off is 64,000 cells.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat synthesis of the RTL at commit 014eca6 has 46,785 standard cells, 7,595 of them flops, in
+750,241 um2, beside the six SRAMs (900,614 um2). Its logic cells carry no unit name, so
+``make unit-count`` synthesizes the same RTL with the same script a second time with every module
+kept, and counts the cells under each instance path. The target repeats the flat synthesis in its
+own folder for comparison, and fails if the two totals differ by more than 5%. The table gives the
+kept run at that commit, beside the plan's estimate for each unit.
+
+==========================  =======  =====  ===========  ======  ======  ==========
+unit                        planned  flops  clock gates   other   cells  area (um2)
+==========================  =======  =====  ===========  ======  ======  ==========
+front-end interface             500    218            5     298     521      13,539
+reference generator             900    100            1   1,055   1,156      14,444
+lane 0                        1,600    298           11   1,822   2,131      32,447
+lanes 1 to 10, each           1,600    298           11   1,987   2,296      33,365
+lane 11                       1,600    298           11   1,855   2,164      32,813
+lanes, total                 19,200  3,576          132  23,547  27,255     398,915
+write-back                      600    289            4     425     718      17,845
+tip slice 0                     800    283            6   1,449   1,738      28,403
+tip slice 1                     800    283            6   1,453   1,742      28,454
+tip slice 2                     800    283            6   1,463   1,752      28,565
+ring slice 0                    800    283            6   1,454   1,743      28,487
+ring slice 1                    800    283            6   1,432   1,721      28,302
+ring slice 2                    800    283            6   1,464   1,753      28,570
+slices, total                 4,800  1,698           36   8,715  10,449     170,783
+peak tracker, tip rows                  91            1     243     335       6,471
+peak tracker, tip columns               91            1     237     329       6,446
+peak tracker, ring rows                 91            1     240     332       6,451
+peak tracker, ring columns              91            1     235     327       6,437
+Gaussian fit                           161            5   1,123   1,289      18,493
+FSK decoder                            458           11   2,501   2,970      46,300
+solver logic                           228            5     727     960      18,190
+solver, total                 4,000  1,211           25   5,306   6,542     108,789
+report queue                    700    263            5     714     982      18,982
+APB registers                 1,200    224            8     291     523      13,881
+synchronizers                   200     16            0       5      21         849
+top level                                0            0     247     247       2,292
+total, kept hierarchy        32,100  7,595          216  40,603  48,414     760,317
+total, flat                          7,595          216  38,974  46,785     750,241
+==========================  =======  =====  ===========  ======  ======  ==========
+
+Module borders stop some optimisation, so the kept run has 1,629 cells (3.5%) and 10,076 um2 (1.3%)
+more than the flat one. Flops and clock gates agree unit by unit between the two runs, because both
+keep the register names. Each unit's clock gates are counted in its own row. The plan's 200 cells
+for clocking and reset covered the clock gates and the synchronizers together.
+
+In the kept run the clock-crossing bounds of the constraints find no pins, because their patterns
+are written for flat names, so the APB crossings are timed as ordinary paths there. A flat synthesis
+run by hand without those bounds gave 46,719 cells, so they explain little of the difference.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned 32,000 cells (32,100 as the sum of the unit estimates) undercounted three units:
+
+- A lane has 2,296 cells against 1,600. Besides the 14 x 9 multiplier and the four 32-bit
+  accumulator adders, its rounding shifts each 33-bit result by SHIFT, and it holds 298 flops
+  against 270. Lanes 0 and 11 are smaller, because their chain inputs are constant.
+- An image slice has about 1,740 cells against 800. It forms two magnitudes per word, one for each
+  line, each through an octant fold and three rotation steps. Of its 283 flops, against 155
+  planned, 122 are the pipeline registers of these two datapaths.
+- The solver has 6,542 cells against 4,000, and the FSK decoder alone takes 2,970 of them with the
+  two 18 x 9 partial products of its cross product. The solver holds 1,211 flops against 700.
+
+The reference generator, write-back and report queue take 656 cells more than planned between them,
+and the APB slave 677 fewer. The plan also left out the buffers between units (247 cells at the top
+level of the kept run). With these counts the planned size for 12 lanes becomes 47,000 cells, which
+the flat synthesis meets at 46,785.
+
+Cells without an interface function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cells serve no function that *Interface of Fretwork-ASD* defines, and are left for a later
+area change of the RTL:
+
+- Eleven flops that synthesis keeps only because it is told to keep every register. Four always
+  hold 0 (``report_word0[62:60]`` and ``report_word1[63]`` in ``u_solver``). Seven equal another
+  flop: ``read_valid_1`` of each ring slice, ``u_solver/u_fit/numerator[0]``, and
+  ``fsk_read``, ``part_low[27]`` and ``read_odd[1]`` of ``u_solver/u_fsk``. A flat synthesis run by
+  hand with the register policy free removed them but gave 64 more cells in all, so they should go
+  by an RTL edit rather than by the policy.
+- The tie-offs of the SRAMs' BIST, byte-mask and delay pins. They cost two cells in all (one
+  ``sg13g2_tiehi`` and one ``sg13g2_tielo``), so there is nothing to gain.
+
+We also looked at the magnitude datapaths and at debug outputs. The twelve magnitude datapaths are
+not duplicates, because each handles its own line, and sharing one per slice would double the
+512-cycle scan, past the report limit of 1,000 cycles. The block has no debug outputs, and the 36
+unread low bits of the slices' rotation registers are removed by synthesis.
 
 Floorplan
 ---------
