@@ -15,7 +15,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/config.tcl flow/open.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan place clock route final views ci-place equivalence report picture check-floorplan \
-  test-check-floorplan clean-flow
+  test-check-floorplan channel-count clean-flow
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -94,12 +94,29 @@ $(BUILD)/equivalence/passed: $(FLOW_DIR)/ci/checked
 check-floorplan: $(FLOW_DIR)/9_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --config flow/config.tcl --netlist $(NETLIST)
 
-# The checker must reject a layout with one SRAM turned.
-test-check-floorplan:
+# The checker must reject a layout with one SRAM turned, and the placed layout with a row in the central corridor.
+test-check-floorplan: $(BUILD)/corridor_row/rejected
 	mkdir -p $(BUILD)
 	python3 scripts/check_floorplan.py --def tests/cases/rotated_sram.def --config flow/config.tcl \
 	  > $(BUILD)/rotated_sram.txt; test $$? -eq 1
 	grep "oriented S, not R0" $(BUILD)/rotated_sram.txt
+
+$(BUILD)/corridor_row/rejected: $(FLOW_DIR)/ci/checked tests/cases/corridor_row.sed scripts/check_floorplan.py
+	mkdir -p $(@D)
+	sed -f tests/cases/corridor_row.sed $(FLOW_DIR)/ci/placed.def > $(@D)/placed.def
+	! cmp -s $(FLOW_DIR)/ci/placed.def $(@D)/placed.def
+	python3 scripts/check_floorplan.py --def $(@D)/placed.def --config flow/config.tcl > $(@D)/check.txt; \
+	  test $$? -eq 1
+	grep "^FAIL: 1 placement rows run in the central corridor" $(@D)/check.txt
+	rm $(@D)/placed.def
+	touch $@
+
+# CHANNEL COUNT
+# Routed nets across the middle of each SRAM row, beside the tracks that each passage offers there.
+channel-count: $(FLOW_DIR)/reports/channels.txt
+$(FLOW_DIR)/reports/channels.txt: $(FLOW_DIR)/final.def scripts/channel_count.py
+	python3 scripts/channel_count.py $< --sram-lef $(SRAM_LEF) > $@
+	cat $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(BUILD)/equivalence

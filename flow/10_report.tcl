@@ -27,6 +27,9 @@ report_design_area > $reports/area.rpt
 report_cell_usage -verbose > $reports/cells.rpt
 
 # ROUTING ESTIMATE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 
 puts "stage: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"

@@ -58,4 +58,47 @@ foreach column {tip ring} {
   }
 }
 
+# ROUTING CORRIDORS
+# No rows run beside the SRAM block in the channel between the columns or along the outer SRAM edges, from below
+# the first slices to the north edge, row channels included. The corridors then hold neither cells nor the rails' via
+# stacks under the TopMetal1 straps, which took half the Metal2 and Metal4 tracks where the north-south traffic
+# rises and turns into the row channels.
+set corridors [list \
+  [list [expr {round(($west_x - $halo_left) * $dbu)}] [expr {round($west_x * $dbu)}]] \
+  [list [expr {round(($west_x + $width) * $dbu)}] [expr {round($east_x * $dbu)}]] \
+  [list [expr {round(($east_x + $width) * $dbu)}] [expr {round(($east_x + $width + $halo_right) * $dbu)}]]]
+set corridor_bottom [expr {round(($core_top - 3 * $height - 2 * $sram_row_channel - $corridor_foot) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $corridor_bottom} continue
+  set step [$row getSpacing]
+  lassign [$row getOrigin] x0 y0
+  set pieces {}
+  set from $x0
+  foreach corridor $corridors {
+    lassign $corridor left right
+    if {$right <= $from || $left >= [$box xMax]} continue
+    lappend pieces [list $from [expr {($left - $from) / $step}]]
+    set from [expr {$x0 + (($right - $x0 + $step - 1) / $step) * $step}]
+  }
+  if {[llength $pieces] == 0} continue
+  lappend pieces [list $from [expr {([$box xMax] - $from) / $step}]]
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece origin sites
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_[incr index] $site $origin $y0 $orient HORIZONTAL $sites $step
+    }
+  }
+}
+foreach corridor $corridors {
+  lassign $corridor left right
+  puts [format "stage: corridor %.2f to %.2f um, no rows from %.2f um up" [expr {$left / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$corridor_bottom / double($dbu)}]]
+}
+
 write_db $checkpoints/2_macros.odb

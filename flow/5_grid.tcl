@@ -19,7 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Four cuts a via level carry the rails' current many times over, and leave Metal2 to Metal4 tracks beside each
+# strap that a full-width stack would take.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # SRAM GRID
 # Metal5 straps cross the SRAMs' Metal4 supply pins and meet the TopMetal1 straps above.

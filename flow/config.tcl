@@ -31,8 +31,11 @@ set plain_flops {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 
 # MACROS
 set sram_row_channel 60.0     ;# between SRAM rows, for the image slices
-set sram_column_channel 50.0  ;# between the tip and ring columns
-set sram_halo {4.0 8.0 4.0 4.0}  ;# left bottom right top; the pins face south
+set sram_column_channel 80.0  ;# between the tip and ring columns, a routing channel without rows
+# The sides' halos clear the rows, and so the rails' via stacks under the TopMetal1 straps, from a corridor along
+# each outer SRAM edge, where the strips' north-south traffic turns under the SRAM block.
+set sram_halo {20.0 8.0 20.0 4.0}  ;# left bottom right top; the pins face south
+set corridor_foot 70.0         ;# corridors reach this far below the SRAM block, past the first slices
 
 # PINS
 set vertical_pin_layer Metal2
@@ -51,6 +54,7 @@ set sram_m5_offset 10.0
 set tm1_width 4.0
 set tm1_pitch 50.0
 set tm1_offset 12.5
+set rail_via_columns 4        ;# cuts across each via level of the stacks from the rails to TopMetal1
 
 # PLACEMENT
 set place_density 0.60
@@ -85,9 +89,8 @@ set slew_margin 20            ;# percent of the slew limits kept in hand for ext
 set cap_margin 20             ;# percent of the capacitance limits
 
 # ROUTING
-# Any capacity held back overflows the channel between the SRAM columns (0.1 on every layer left 1,700 tracks
-# over), so the global router plans with full layers.
-set layer_adjustments {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Capacity held back from the global router, as a reserve for the detailed router and later metal changes.
+set layer_adjustments {Metal1 0.15 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10         ;# percent below the antenna ratios
 set route_time_limit 5400     ;# seconds of detailed routing before the router stops with what is left

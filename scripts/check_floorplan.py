@@ -167,6 +167,20 @@ def check(args):
             if abs(east - west - sram_width - channel_columns) > 0.01:
                 faults.append(f"row {row}: tip SRAM is not west of the ring SRAM with a {channel_columns} um channel")
 
+    # ROUTING CORRIDORS
+    # Beside the SRAM block, between the columns and along the outer edges, no placement row may run.
+    if ("tip", 0) in srams and ("ring", 0) in srams:
+        west, bottom = srams["tip", 0][1]
+        east = srams["ring", 0][1][0]
+        foot = bottom - float(flow["corridor_foot"])
+        corridors = {"west": (west - halo[0], west), "central": (west + sram_width, east),
+                     "east": (east + sram_width, east + sram_width + halo[2])}
+        for side, (left, right) in corridors.items():
+            inside = [r for r in layout.rows if r[1] >= foot - 0.01 and r[0] < right - 0.01 and r[2] > left + 0.01]
+            if inside:
+                faults.append(f"{len(inside)} placement rows run in the {side} corridor, first at "
+                              f"({inside[0][0]:.2f}, {inside[0][1]:.2f})")
+
     # PINS
     middle = (layout.die[0] + layout.die[2]) / 2
     for side, (prefixes, layer) in SIDES.items():

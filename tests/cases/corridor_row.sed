@@ -1,0 +1,1 @@
+/^ROW ROW_0 /i ROW ROW_corridor CoreSite 1112320 786240 N DO 100 BY 1 STEP 480 0 ;
