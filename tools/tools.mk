@@ -39,6 +39,7 @@ $(FLOW_DIR)/ci/checked: flow/ci_checks.tcl $(FLOW_COMMON)
 $(VIEWS)/fretwork_%.lib:
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* VIEWS=$(VIEWS) $(ROUTER) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -30 $(VIEWS)/$*.log; exit 1; }
+	grep "^view:" $(VIEWS)/$*.log
 
 # PICTURES (OpenROAD, which reads DEF but not the router's database)
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/9_detail.odb flow/picture.tcl
