@@ -56,16 +56,20 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 
 # HAND-OFF VIEWS
 # Timing models at each corner, the abstract, the netlists with and without supplies, the parasitics, the GDS
-# and the constraints. The models are written from the constraints without the input drivers.
+# and the constraints of both modes. The models are written from the constraints without the input drivers.
+VIEW_CONSTRAINTS := $(addprefix $(VIEWS)/constraints/,$(notdir $(CONSTRAINTS)))
 VIEW_FILES := $(addprefix $(VIEWS)/,fretwork_slow.lib fretwork_typ.lib fretwork_fast.lib fretwork.lef fretwork.gds \
   fretwork.def fretwork.v fretwork_power.v fretwork.spef)
-views: $(VIEW_FILES) $(VIEWS)/constraints/func.sdc
+views: $(VIEW_FILES) $(VIEW_CONSTRAINTS)
 
-$(VIEWS)/constraints/func.sdc $(VIEWS)/constraints_for_models/func.sdc: $(CONSTRAINTS)
+# The models' copy loses every set_driving_cell line, because the slow library's buffer would otherwise be counted
+# into every arc of every corner's model.
+$(VIEW_CONSTRAINTS) $(VIEWS)/constraints_for_models/func.sdc &: $(CONSTRAINTS)
+	rm -rf $(VIEWS)/constraints $(VIEWS)/constraints_for_models
 	mkdir -p $(VIEWS)/constraints $(VIEWS)/constraints_for_models
-	cp constraints/*.sdc $(VIEWS)/constraints/
-	cp constraints/*.sdc $(VIEWS)/constraints_for_models/
-	sed -i '/set_driving_cell/d' $(VIEWS)/constraints_for_models/environment.sdc
+	cp $(CONSTRAINTS) $(VIEWS)/constraints/
+	cp $(CONSTRAINTS) $(VIEWS)/constraints_for_models/
+	sed -i '/set_driving_cell/d' $(VIEWS)/constraints_for_models/*.sdc
 $(VIEWS)/fretwork_slow.lib $(VIEWS)/fretwork_typ.lib $(VIEWS)/fretwork_fast.lib: $(FLOW_DIR)/15_fill.odb \
   $(FLOW_DIR)/final.spef $(VIEWS)/constraints_for_models/func.sdc flow/views.tcl flow/config.tcl
 $(VIEWS)/fretwork.lef: $(VIEWS)/fretwork_typ.lib
@@ -80,6 +84,109 @@ $(VIEWS)/fretwork_power.v: $(FLOW_DIR)/final_power.v
 	cp $< $@
 $(VIEWS)/fretwork.spef: $(FLOW_DIR)/final.spef
 	cp $< $@
+
+# READ-BACK OF THE VIEWS
+# Each view is read once by an open tool that a chip team would use for it: the abstract and the slow model in
+# OpenROAD at a one-instance top, the models' port arcs against the port budgets, the GDS in KLayout against the
+# abstract's outline, and both netlists' ports against the abstract's pins.
+VIEWS_CHECK := $(VIEWS)_check
+LINK_CHECK = VIEWS=$(VIEWS) CHECK_DIR=$(@D) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef CELL_LIBERTY=$(SLOW_CELL_LIB) openroad -no_init -exit scripts/views_link.tcl
+BUDGET_CHECK = python3 scripts/views_budgets.py --constraints $(VIEWS)/constraints
+READ_BACK := $(addprefix $(VIEWS_CHECK)/,link.passed budgets.passed gds.passed ports.passed)
+
+.PHONY: views-check test-views-check
+views-check: $(READ_BACK)
+	grep -h "^view:" $(VIEWS)/slow.log $(VIEWS)/typ.log $(VIEWS)/fast.log
+
+$(VIEWS_CHECK)/link.passed: $(VIEWS)/fretwork.lef $(VIEWS)/fretwork_slow.lib $(VIEW_CONSTRAINTS) scripts/views_link.tcl
+	mkdir -p $(@D)
+	VIEW_LEF=$(VIEWS)/fretwork.lef VIEW_LIBERTY=$(VIEWS)/fretwork_slow.lib $(LINK_CHECK) > $(@D)/link.log 2>&1 \
+	  || { grep -E "^(link|FAIL|Error|\[ERROR)" $(@D)/link.log; exit 1; }
+	grep "^link:" $(@D)/link.log
+	touch $@
+$(VIEWS_CHECK)/budgets.passed: $(VIEWS)/fretwork_slow.lib $(VIEWS)/fretwork_typ.lib $(VIEWS)/fretwork_fast.lib \
+  $(VIEW_CONSTRAINTS) scripts/views_budgets.py
+	mkdir -p $(@D)
+	$(BUDGET_CHECK) --slow $(VIEWS)/fretwork_slow.lib --typical $(VIEWS)/fretwork_typ.lib \
+	  --fast $(VIEWS)/fretwork_fast.lib
+	touch $@
+$(VIEWS_CHECK)/gds.passed: $(VIEWS)/fretwork.gds $(VIEWS)/fretwork.lef scripts/views_gds.py
+	mkdir -p $(@D)
+	python3 scripts/views_gds.py --gds $(VIEWS)/fretwork.gds --lef $(VIEWS)/fretwork.lef
+	touch $@
+$(VIEWS_CHECK)/ports.passed: $(VIEWS)/fretwork.lef $(VIEWS)/fretwork.v $(VIEWS)/fretwork_power.v scripts/views_ports.py
+	mkdir -p $(@D)
+	python3 scripts/views_ports.py --lef $(VIEWS)/fretwork.lef --netlist $(VIEWS)/fretwork.v \
+	  --power-netlist $(VIEWS)/fretwork_power.v
+	touch $@
+
+# Each part must reject a bad view made at run time from a rule in tests/cases, and a reader that meets a line it
+# does not know must stop.
+test-views-check: $(addprefix $(VIEWS_CHECK)/,model_pin/rejected setup_enlarged/rejected slow_as_fast/rejected \
+  unknown_constraint/rejected lef_size/rejected port_renamed/rejected)
+
+# A model that lost the pin rep_ready must fail the link.
+$(VIEWS_CHECK)/model_pin/rejected: $(VIEWS)/fretwork_slow.lib tests/cases/model_pin.sed scripts/views_link.tcl
+	mkdir -p $(@D)
+	sed -f tests/cases/model_pin.sed $< > $(@D)/fretwork_slow.lib
+	! cmp -s $< $(@D)/fretwork_slow.lib
+	VIEW_LEF=$(VIEWS)/fretwork.lef VIEW_LIBERTY=$(@D)/fretwork_slow.lib $(LINK_CHECK) > $(@D)/link.log 2>&1; test $$? -eq 1
+	grep "^link: LEF pin rep_ready has no pin in the model" $(@D)/link.log
+	touch $@
+
+# A setup arc at fe_valid 5 ns longer must break the front-end budget.
+$(VIEWS_CHECK)/setup_enlarged/rejected: $(VIEWS)/fretwork_slow.lib tests/cases/setup_enlarged.sed scripts/views_budgets.py
+	mkdir -p $(@D)
+	sed -f tests/cases/setup_enlarged.sed $< > $(@D)/fretwork_slow.lib
+	! cmp -s $< $(@D)/fretwork_slow.lib
+	$(BUDGET_CHECK) --slow $(@D)/fretwork_slow.lib --typical $(VIEWS)/fretwork_typ.lib \
+	  --fast $(VIEWS)/fretwork_fast.lib > $(@D)/budgets.txt; test $$? -eq 1
+	grep "^budgets: fe_valid fe_data\[\*\] .*: FAIL" $(@D)/budgets.txt
+	touch $@
+
+# The slow model renamed as the fast one must fail the comparison of corners.
+$(VIEWS_CHECK)/slow_as_fast/rejected: $(VIEWS)/fretwork_slow.lib tests/cases/slow_as_fast.sed scripts/views_budgets.py
+	mkdir -p $(@D)
+	sed -f tests/cases/slow_as_fast.sed $< > $(@D)/fretwork_fast.lib
+	! cmp -s $< $(@D)/fretwork_fast.lib
+	$(BUDGET_CHECK) --slow $(VIEWS)/fretwork_slow.lib --typical $(VIEWS)/fretwork_typ.lib \
+	  --fast $(@D)/fretwork_fast.lib > $(@D)/budgets.txt; test $$? -eq 1
+	grep "^corners: .*: FAIL" $(@D)/budgets.txt
+	touch $@
+
+# A port file with a command that the reader does not know must stop the budget check.
+$(VIEWS_CHECK)/unknown_constraint/rejected: $(VIEW_CONSTRAINTS) tests/cases/unknown_constraint.sed scripts/views_budgets.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(VIEWS)/constraints $(@D)/constraints
+	sed -i -f tests/cases/unknown_constraint.sed $(@D)/constraints/core_ports.sdc
+	! cmp -s $(VIEWS)/constraints/core_ports.sdc $(@D)/constraints/core_ports.sdc
+	python3 scripts/views_budgets.py --constraints $(@D)/constraints --slow $(VIEWS)/fretwork_slow.lib \
+	  --typical $(VIEWS)/fretwork_typ.lib --fast $(VIEWS)/fretwork_fast.lib > $(@D)/budgets.txt; test $$? -eq 1
+	grep "^FAIL: .*core_ports.sdc:[0-9]*: line not understood" $(@D)/budgets.txt
+	touch $@
+
+# An abstract 10,000 um wider than the layout must fail the GDS check.
+$(VIEWS_CHECK)/lef_size/rejected: $(VIEWS)/fretwork.lef $(VIEWS)/fretwork.gds tests/cases/lef_size.sed scripts/views_gds.py
+	mkdir -p $(@D)
+	sed -f tests/cases/lef_size.sed $< > $(@D)/fretwork.lef
+	! cmp -s $< $(@D)/fretwork.lef
+	python3 scripts/views_gds.py --gds $(VIEWS)/fretwork.gds --lef $(@D)/fretwork.lef > $(@D)/gds.txt; test $$? -eq 1
+	grep "^gds: the layout's north-east corner .* is not the LEF's SIZE" $(@D)/gds.txt
+	touch $@
+
+# A netlist with rep_ready renamed must fail the port check.
+$(VIEWS_CHECK)/port_renamed/rejected: $(VIEWS)/fretwork.v $(VIEWS)/fretwork.lef tests/cases/port_renamed.sed \
+  scripts/views_ports.py
+	mkdir -p $(@D)
+	sed -f tests/cases/port_renamed.sed $< > $(@D)/fretwork.v
+	! cmp -s $< $(@D)/fretwork.v
+	python3 scripts/views_ports.py --lef $(VIEWS)/fretwork.lef --netlist $(@D)/fretwork.v \
+	  --power-netlist $(VIEWS)/fretwork_power.v > $(@D)/ports.txt; test $$? -eq 1
+	grep "^ports: rep_ready is a pin of the LEF and no port of fretwork.v" $(@D)/ports.txt
+	rm $(@D)/fretwork.v
+	touch $@
 
 # CI
 # Synthesis to the stitched global placement, the placement checks, the floorplan and scan targets on the

@@ -7,31 +7,102 @@ feed, time and test it.
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views``:
+``make views`` writes the hand-off set into ``build/views`` from the routed layout, and ``make
+views-check`` reads it back.
 
-==================  ================================================================
-view                contents
-==================  ================================================================
-GDS                 the merged layout, cells and SRAMs included
-LEF                 abstract with pins, obstructions and the supply straps as pins
-Liberty             timing views at the slow, typical and fast corners
-netlist             the routed Verilog netlist, with and without supply pins
-SPEF                extracted parasitics of the routed block
-SDC                 the functional and shift constraints
-==================  ================================================================
+=====================  ========================  ==========================================================
+view                   file                      rests on
+=====================  ========================  ==========================================================
+GDS                    ``fretwork.gds``          the final DEF merged with the kit's cell and SRAM layouts
+LEF                    ``fretwork.lef``          the routed database
+Liberty, slow          ``fretwork_slow.lib``     the routed database, the SPEF and the functional constraints
+Liberty, typical       ``fretwork_typ.lib``      as the slow view, an estimate
+Liberty, fast          ``fretwork_fast.lib``     as the slow view, an estimate
+netlist                ``fretwork.v``            the routed database, without supply pins and fill cells
+netlist with supplies  ``fretwork_power.v``      the routed database, with supply pins and fill cells
+SPEF                   ``fretwork.spef``         the router's extraction with the kit's one set of rules
+DEF                    ``fretwork.def``          the routed database, for an extraction of the chip's own
+SDC                    ``constraints/``          ``func.sdc`` and ``shift.sdc`` with every file they source
+=====================  ========================  ==========================================================
 
-Each Liberty view is written in a session with only its own corner loaded. The platform has one
-set of extraction rules, so all three views rest on one SPEF, and the typical and fast views are
-estimates.
+The kit has one set of extraction rules, so the block is extracted once and all three timing models
+time the same wires. The typical and fast models are therefore estimates. The sign-off command
+extracts each corner itself, so the block's signed-off slacks do not rest on this SPEF.
+
+=======  ==============  ==============  ============================
+model    cells           SRAMs           parasitics
+=======  ==============  ==============  ============================
+slow     1.08 V, 125 C   1.08 V, 125 C   ``fretwork.spef``
+typical  1.20 V, 25 C    1.20 V, 25 C    the same, so an estimate
+fast     1.32 V, -40 C   1.32 V, -55 C   the same, so an estimate
+=======  ==============  ==============  ============================
+
+What the timing models hold:
+
+- Each model is written in a router session with only its own corner loaded. With several corners
+  loaded, a fast view takes the slow clock-to-output and hides hold misses at the chip.
+- They are written from a copy of the functional constraints without ``set_driving_cell``, because
+  the slow library's buffer would otherwise be counted into every arc at every corner.
+- Setup and hold arcs include the block's 5% derates and no clock uncertainty. Clock-to-output arcs
+  and the clock tree delays carry no derate, so the chip's own derates and uncertainty apply on top.
+- They cover the functional mode only. ``scan_in``, ``test_mode`` and ``scan_en`` have no arcs.
+  ``scan_out`` has clock-to-output arcs, because the model leaves out the false path to it, and the
+  chip can ignore them. Shift timing at the chip must be checked flat, with the netlist, the SPEF
+  and ``shift.sdc``.
+- ``rst_n`` has setup arcs to ``clk`` and ``pclk``, and ``presetn`` to ``pclk``. They stand for
+  the wire bound of one ``clk`` period in the constraints.
+- Each clock pin carries the earliest and latest clock tree delay to the registers, which the chip
+  needs to balance its own tree to the block:
+
+======  ===================  ===================  ===================
+clock   slow                 typical              fast
+======  ===================  ===================  ===================
+clk     1.422 to 2.196 ns    0.909 to 1.431 ns    0.615 to 0.975 ns
+pclk    0.817 to 0.911 ns    0.540 to 0.593 ns    0.368 to 0.408 ns
+======  ===================  ===================  ===================
+
+These are read from the views of the signed-off layout at 0.15 ns input slew, and the typical and
+fast figures are estimates.
+
+The port constraint files source the sign-off command's helper for ``at_mean_arrival``. At a chip
+that times the block by its model with ideal clocks, the helper gives ``-clock clk`` or ``-clock
+pclk``, and a chip flow without it can write these words in its place.
+
+``make views-check`` reads each view once in an open tool:
+
+- the LEF and the slow model in OpenROAD, at a generated top that holds one instance of the block
+  with every signal pin wired to a top port, linked and timed on the paths from ``fe_valid`` and
+  ``paddr`` and to ``rep_valid`` and ``pready``, with the hand-off clocks and port budgets;
+- the slow model's port arcs against the port budgets (see *Clocks and resets*), and the fast and
+  typical models' clock-to-output against the slow one (the fast at most 0.8 of the slow);
+- the GDS in KLayout, its top cell and extent against the LEF's ``SIZE``;
+- the ports of both netlists against the LEF's pins, by name, direction and width.
+
+``make test-views-check`` shows each part failing on a bad view made from a rule in
+``tests/cases``.
 
 Outline and pins
 ----------------
 
-The die is about 2,303 by 1,462 um. Its origin in the DEF and the abstract is at (0.24, 0.24) um,
-not at zero. The front-end bus and the clock and core reset are on the south edge, near the centre,
-so the front end can abut the block there. The report stream is on the north edge east of the SRAMs,
-and the APB port and ``pclk`` are on the north edge west of them. Scan and test pins are on the
-west edge. Signal pins are on Metal2 (north and south) and Metal3 (east and west).
+The die is 2,303.04 by 1,462.38 um. Its origin in the DEF is at (0.24, 0.24) um, not at zero. The
+LEF's ``SIZE`` (2,303.28 by 1,462.62 um) counts from zero, so the abstract includes an empty strip
+0.24 um wide along its west and south edges. The GDS cell ``fretwork`` has the LEF's coordinates.
+
+==========================  =====  ======  =====================================
+pins                        edge   layer   position (um)
+==========================  =====  ======  =====================================
+``clk``, ``rst_n``          south  Metal2  x 1,151.8 and 1,158.0
+``fe_*``                    south  Metal2  x 1,002 to 1,301
+``rep_*``                   north  Metal2  x 1,976 to 2,215, east of the SRAMs
+APB, ``pclk``, ``presetn``  north  Metal2  x 11 to 337, west of the SRAMs
+``scan_in``, ``scan_out``   west   Metal3  y 115 to 1,348 (see *Test*)
+``test_mode``               west   Metal3  y 566.4
+``scan_en``                 west   Metal3  y 1.9
+==========================  =====  ======  =====================================
+
+Every signal pin is a rectangle of 0.2 by 0.72 um at the die edge, and the east edge has none. The
+abstract blocks Metal1 to TopMetal1 over the whole die, so the chip reaches the pins from outside
+and crosses the block on TopMetal2 only. Each pin carries its antenna areas in the LEF.
 
 Supplies
 --------
@@ -53,9 +124,15 @@ Clocks and resets
 ``clk`` (115 MHz) and ``pclk`` (50 MHz) are asynchronous. Each has its own reset, ``rst_n`` and
 ``presetn``, asserted asynchronously and released inside the block by a two-flop synchronizer, so
 either can be released at any time. The resets need no timing at the chip level beyond a pulse of
-one cycle of their own clock.
+one cycle of their own clock. Inside the block the constraints bound the wire from each reset pin
+to one ``clk`` period (8.695 ns), with no hold requirement, and the models show that bound as setup
+arcs.
 
-The port budgets are counted from the mean clock arrival at the block's registers:
+``test_mode`` and ``scan_en`` must be held low in functional operation. The functional constraints
+set both to zero, and nothing is timed at 115 MHz with either high.
+
+The port budgets are counted from the mean clock arrival at the block's registers. The outside
+minimum is 0 ns on every port, so data may change right at that arrival.
 
 =======================  ==============================
 ports                    outside the block
@@ -66,11 +143,71 @@ APB                      10 ns, both ways
 ``scan_*`` (shift)       10 ns, both ways
 =======================  ==============================
 
+The read-back holds the slow model to these budgets. For an input, the setup arc plus the latest
+clock tree delay plus the outside delay, and for an output, the clock-to-output arc with the 5% late
+derate less the earliest clock tree delay plus the outside delay, must fit in the clock period less
+the setup uncertainty of 0.26 ns. Arcs are read at 0.15 ns input slew and at the constraints' output
+loads (20 fF, 10 fF on ``fe_ready``). The two tree delays bound the mean arrival from either side,
+so the check is pessimistic.
+
 Test
 ----
 
-The block has eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``), all flops on scan flops.
-Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``. ``test_mode`` opens every clock gate and lets
-both resets through their synchronizers. In shift, ``test_mode`` and ``scan_en`` are high and both
-clocks run at 25 MHz. The SRAMs' BIST ports are tied off inside the block, and their ``A_DLY`` pins
-are tied high.
+Every flop is a scan flop on one of eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
+the ``pclk`` flops, so no chain mixes clocks. The stitch orders each chain by placement. The
+``clk`` flops are cut into seven bands from south to north, and each band is walked as a snake, so
+each chain starts and ends at the west edge beside its two pins. No chain ends on a synchronizer
+stage. The flow writes the order of every chain to ``build/flow/reports/chains.txt``.
+
+=====  =====  =====  ===============  ================
+chain  clock  flops  ``scan_in`` y    ``scan_out`` y
+=====  =====  =====  ===============  ================
+0      clk    1,065  114.9            120.8
+1      clk    1,066  290.0            296.3
+2      clk    1,066  465.6            471.5
+3      clk    1,065  640.7            646.6
+4      clk    1,066  815.9            822.2
+5      clk    1,066  991.4            997.3
+6      clk    1,066  1,166.6          1,172.9
+7      pclk   135    1,342.1          1,348.0
+=====  =====  =====  ===============  ================
+
+In shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz (40 ns). ``test_mode``
+opens every clock gate and takes both resets past their synchronizers, so ``rst_n`` and
+``presetn`` reach the flops directly and must be held high while shifting. The scan ports have
+10 ns outside both ways, counted from the mean arrival of the chain's own clock. In functional mode
+``scan_in`` is unused and ``scan_out`` shows the last flop of each chain.
+
+Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no constraints
+of its own, and no test patterns have been generated for the block. ``make scan-flush`` shifts a
+pattern through all eight chains of the routed netlist in the simulator. The SRAMs are not on the
+chains. Their BIST ports are tied off inside the block, and their ``A_DLY`` pins are tied high.
+
+Fill and density
+----------------
+
+The block's GDS holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells) in the
+free sites of its rows, and no Activ, GatPoly or metal fill. The chip's fill must therefore cover
+the block on Activ and on Metal1 to TopMetal1, and TopMetal2 over it is the chip's own. Because the
+abstract blocks Metal1 to TopMetal1 over the whole die, fill that works from the abstract leaves
+the block bare, so it must be drawn against the merged GDS, with the block's shapes kept clear.
+
+We ran the kit's density rules once on the signed-off block's GDS (``run_drc.py --density_only``,
+11 minutes). Only minimums failed, as expected without fill:
+
+==========  ===========  ===========  ===============================
+layer       density      global min   800 um windows under 25%
+==========  ===========  ===========  ===============================
+Activ       31.70%       35%          none
+GatPoly     22.59%       15%          no window rule
+Metal1      26.82%       35%          2 of 15
+Metal2      14.91%       35%          12 of 15
+Metal3      18.53%       35%          9 of 15
+Metal4      16.64%       35%          12 of 15
+Metal5      7.44%        35%          15 of 15
+TopMetal1   16.18%       25%          no window rule
+TopMetal2   0%           25%          no window rule
+==========  ===========  ===========  ===============================
+
+No maximum was exceeded. The global figures are the block's own share, and the chip judges them
+over the whole die.

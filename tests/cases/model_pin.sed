@@ -1,0 +1,1 @@
+s/^    pin("rep_ready") {$/    pin("rep_ready_lost") {/

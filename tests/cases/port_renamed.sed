@@ -1,0 +1,2 @@
+s/^    rep_ready,$/    rep_ready_lost,/
+s/^ input rep_ready;$/ input rep_ready_lost;/

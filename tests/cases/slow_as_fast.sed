@@ -1,0 +1,1 @@
+s/^library (fretwork_slow) {$/library (fretwork_fast) {/
