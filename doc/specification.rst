@@ -344,12 +344,49 @@ south, flush with the north edge of the core:
 
 - tip SRAMs in the west column and ring SRAMs in the east column, T0 and R0 at the bottom;
 - 60 um channels under the upper two rows, for the slices of the SRAMs above them;
-- a 50 um channel between the columns, for address and control;
-- halos of 8 um on the pin side and 4 um elsewhere, kept free of cells.
+- an 80 um channel between the columns and a 20 um corridor along each outer SRAM edge, without
+  placement rows from 70 um below the SRAM block to the north edge;
+- halos of 8 um on the pin side and 4 um on top, kept free of cells.
 
-The SRAM block is 1,619 um wide and 694 um tall. Below it the core holds about 708 um for the lane
-band and the solver band (190 um), and beside it two strips of about 312 um. Placement guides,
-found from each unit's register names, seed global placement:
+The SRAM block is 1,649 um wide and 694 um tall. Below it the core holds about 708 um for the lane
+band and the solver band (190 um), and beside it two strips of about 297 um.
+
+Routing channels
+~~~~~~~~~~~~~~~~
+
+Every net between the logic under the SRAM block and the slices, the APB slave or the report queue
+above it crosses one or more SRAM rows on Metal2 or Metal4, in the central channel or in one of the
+two strips. The address, control and clock of each SRAM leave its pins at the middle of its bottom
+edge, and the slices' read words and line sums run to the solver, so about half of each column's
+traffic takes the central channel. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of
+Metal1, Metal4 and Metal5 as reserve for the detailed router and for later metal changes.
+
+The count below is ``make channel-count`` on the routed DEF: for the middle of each SRAM row, the
+nets that cross it in each passage, against the tracks that are free of supply shapes and the
+capacity left after the reserve. In the first layout (run ``full4``) the channel was 50 um wide with
+rows in it, and the via stacks from the rails to the two TopMetal1 straps over it took 18 of its 104
+tracks on each layer. Its 142 crossing nets at SRAM row 0 against a capacity of 103 left global
+routing 1,664 tracks over, and that layout routed only with no reserve at all.
+
+====================  ======  ======  ======  ==========  =========  =========
+passage at SRAM row   layer   tracks  free    capacity    nets,      nets,
+                                                          row 0      row 1
+====================  ======  ======  ======  ==========  =========  =========
+central channel       Metal2  167     167     58          65         44
+central channel       Metal4  167     167     141         88         66
+each strip            Metal2  681     624     218         95         96
+each strip            Metal4  681     624     530         186        173
+====================  ======  ======  ======  ==========  =========  =========
+
+The strips' rows show the busier of the two. The central channel now carries 153 nets at row 0
+against a capacity of 199, and global routing ends with no overflow. We widened the channel to the
+count with a quarter in hand, took the rows out of it so that it holds no via stacks, and cut the
+stacks to four cuts a level everywhere. The outer corridors serve the same purpose where the strips'
+traffic turns under the block, which was the next overflow once the central channel had room. The
+rows removed take 82,000 um2 (3.7%) of the placement rows. Utilization counts cells and macros over
+the core, so it stays at 56% at the start and 58.6% once routed.
+
+Placement guides, found from each unit's register names, seed global placement:
 
 - ``fe_if``, ``ref_gen`` and ``writeback`` at the centre of the lane band above the front-end pins,
   with lanes 5 to 0 to the west and lanes 6 to 11 to the east, in chain order;
@@ -389,8 +426,8 @@ Clock tree
 The clock enters at the south centre. A trunk rises through the centre and feeds the unit clock
 gates, so that only the trunk toggles when the block is idle. The six SRAM clock pins hang on their
 own branch, taken off the trunk ahead of the register tree, so that they see the edge about 0.5 ns
-before the registers at the slow corner (0.65 ns in the signed-off layout). That gives the read path margin, because the SRAM's clock
-to output is 6.42 ns. The fanout limit of the library, 8, binds the tree too.
+before the registers at the slow corner. That gives the read path margin, because the SRAM's clock to
+output is 6.42 ns. The fanout limit of the library, 8, binds the tree too.
 
 Timing budgets
 --------------
