@@ -77,3 +77,46 @@ $(CHECKS)/pready_reset/rejected: $(RTL_LIST) $(RTL_SOURCES) tests/cases/pready_r
 	  > $(@D)/rtl.log 2>&1; test $$? -eq 1
 	grep "pready x in APB reset" $(@D)/rtl.log
 	touch $@
+
+# RANDOM START (poppy)
+# Every bench run starts the block from one fixed random two-state power-up state, which the resets must
+# clear. Poppy exits 0 on a bench failure, because the bench reports it with $display, so each run must also
+# print the bench's pass line.
+.PHONY: bench-random test-bench-random
+
+BENCH_RANDOM := $(CHECKS)/bench_random
+BENCH_SOURCES := $(shell python3 scripts/power_targets.py bench-files)
+BENCH_RUNS := $(shell python3 -c 'import json, re; \
+  print(*(re.search(r"\+test=(\w+)", entry)[1] for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PLUSARGS = python3 -c 'import json; \
+  [entry] = [entry for entry in json.load(open("design.json"))["bench"]["plusargs"] if "+test=$*" in entry.split()]; \
+  print(entry)'
+RANDOM_START := --two-state=random:1 --two-state-module fretwork
+
+# A run that design.json names twice, or without +test=, would be skipped, so the names are counted.
+bench-random: $(BENCH_RUNS:%=$(BENCH_RANDOM)/%.passed)
+	python3 -c 'import json, sys; count = len(json.load(open("design.json"))["bench"]["plusargs"]); \
+	  sys.exit(count != $(words $(sort $(BENCH_RUNS))) and f"FAIL: {count} bench runs, $(words $(sort $(BENCH_RUNS))) distinct names")'
+
+$(BENCH_RANDOM)/%.passed: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) design.json
+	mkdir -p $(@D)
+	plusargs=$$($(BENCH_PLUSARGS)) && $(SIMULATOR) $(CELL_MODELS) -f $(RTL_LIST) $(BENCH_SOURCES) --top fretwork_tb \
+	  $(RANDOM_START) $$plusargs > $(@D)/$*.log 2>&1 && grep -q "^BENCH PASS$$" $(@D)/$*.log \
+	  || { grep -v "warning:" $(@D)/$*.log | tail -20; exit 1; }
+	grep "bursts closed" $(@D)/$*.log
+	touch $@
+
+# The bench with both resets low from the start must fail the registers run from the same power-up state.
+test-bench-random: $(CHECKS)/bench_random_low_start/registers.rejected
+
+$(CHECKS)/bench_random_low_start/%.rejected: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) design.json \
+  tests/cases/bench_low_start.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/bench_low_start.sed tb/fretwork_tb.sv > $(@D)/fretwork_tb.sv
+	! cmp -s tb/fretwork_tb.sv $(@D)/fretwork_tb.sv
+	plusargs=$$($(BENCH_PLUSARGS)) && $(SIMULATOR) $(CELL_MODELS) -f $(RTL_LIST) \
+	  $(patsubst tb/fretwork_tb.sv,$(@D)/fretwork_tb.sv,$(BENCH_SOURCES)) --top fretwork_tb \
+	  $(RANDOM_START) $$plusargs > $(@D)/$*.log 2>&1 && grep -q "^BENCH PASS$$" $(@D)/$*.log; test $$? -eq 1
+	grep "^BENCH FAIL$$" $(@D)/$*.log
+	grep -m1 "ERROR fe_ready high while no set has been committed" $(@D)/$*.log
+	touch $@

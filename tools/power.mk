@@ -17,11 +17,14 @@ power-targets: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt)
 	$(POWER_CHECK) check --dir $(POWER_DIR)
 
 # The RTL run finds the window, which the netlist run then dumps. The check holds the two runs' windows equal.
-# Poppy warns once for every tree buffer that shares its name with its net, so log tails leave warnings out.
+# Poppy warns once for every tree buffer that shares its name with its net, so log tails leave warnings out. It
+# exits 0 when the bench fails, so the bench's pass line is required too.
 $(POWER_DIR)/%.rtl.log: $(RTL_LIST) $(RTL_SOURCES) $(POWER_BENCH) design.json
 	mkdir -p $(@D)
-	$(POWER_SIMULATOR) $(POWER_MODELS) -f $(RTL_LIST) $(POWER_BENCH) --top fretwork_tb \
-	  $$($(POWER_CHECK) plusargs $*) > $@ 2>&1 || { grep -v "warning:" $@ | tail -20; exit 1; }
+	plusargs=$$($(POWER_CHECK) plusargs $*) && $(POWER_SIMULATOR) $(POWER_MODELS) -f $(RTL_LIST) $(POWER_BENCH) \
+	  --top fretwork_tb $$plusargs > $@.part 2>&1 && grep -q "^BENCH PASS$$" $@.part \
+	  || { grep -v "warning:" $@.part | tail -20; exit 1; }
+	mv $@.part $@
 $(POWER_DIR)/%.window: $(POWER_DIR)/%.rtl.log
 	$(POWER_CHECK) window $< > $@
 
