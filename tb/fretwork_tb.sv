@@ -165,6 +165,7 @@ module fretwork_tb;
   int      worst_gap = -1;
   int      core_reset_edges = 0;
   int      apb_reset_edges = 0;
+  bit      reset_applied = 1'b0;  // both resets have fallen once
 
   function automatic void fail(string message);
     errors++;
@@ -211,18 +212,21 @@ module fretwork_tb;
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
       finish();
     end
-    // Outputs are judged from the second edge in reset, once the reset has acted on every flop.
-    if (rst_n !== 1'b1) begin
-      core_reset_edges++;
-      if (core_reset_edges > 1 && fe_ready !== 1'b0)
-        fail("fe_ready is not low in core reset");
-      if (core_reset_edges > 1 && rep_valid !== 1'b0)
-        fail("rep_valid is not low in core reset");
-      held_stalled = 1'b0;
-    end else begin
-      core_reset_edges = 0;
-      monitor_reports();
-      monitor_front_end();
+    // Outputs are judged from the second edge in reset, once the reset has acted on every flop. Before the
+    // first reset they come from the power-up state and are not judged.
+    if (reset_applied) begin
+      if (rst_n !== 1'b1) begin
+        core_reset_edges++;
+        if (core_reset_edges > 1 && fe_ready !== 1'b0)
+          fail("fe_ready is not low in core reset");
+        if (core_reset_edges > 1 && rep_valid !== 1'b0)
+          fail("rep_valid is not low in core reset");
+        held_stalled = 1'b0;
+      end else begin
+        core_reset_edges = 0;
+        monitor_reports();
+        monitor_front_end();
+      end
     end
   end
 
@@ -886,12 +890,19 @@ module fretwork_tb;
 
   // RESETS
 
+  // Both resets start released for three pclk edges and then fall, as a tester drives them. The reset
+  // synchronizers release in that time, so their outputs fall as well and clear the flops whose clock gate
+  // is closed in reset, whatever their power-up state.
   task automatic power_up();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #55;
     rst_n = 1'b0;
     presetn = 1'b0;
+    reset_applied = 1'b1;
     expect_ready_low = 1'b1;
     ready_low_reason = "no set has been committed";
-    #100;
+    #45;
     presetn = 1'b1;
     #200;
     rst_n = 1'b1;
