@@ -117,6 +117,8 @@ def evaluate(run, folder, corner):
             value = groups["Total"][kind] - groups["Macro"][kind] - groups["Pad"][kind]
             result[f"cells_{kind}_mw"] = value * 1e3
         result["clock_mw"] = groups["Clock"]["total"] * 1e3
+        result["registers_mw"] = groups["Sequential"]["total"] * 1e3
+        result["logic_mw"] = groups["Combinational"]["total"] * 1e3
         result["macro_mw"] = groups["Macro"]["total"] * 1e3
         if result["cells_total_mw"] <= 0 or result["cells_switching_mw"] <= 0:
             raise CheckError("standard-cell power or its switching part is zero")
@@ -188,22 +190,23 @@ def check(arguments):
         results[run], found = evaluate(run, folder, corner)
         problems += [f"{run}: {problem}" for problem in found]
 
-    lines = [f"Standard-cell power at {corner}, final netlist with extracted parasitics, each run in its own window",
+    lines = [f"Standard-cell power at {corner}, final netlist with extracted parasitics and propagated clocks, "
+             "each run in its own window",
              "",
              f"{'run':<9} {'window_ns':>13} {'internal':>9} {'switching':>9} {'leakage':>8} {'cells':>8} "
-             f"{'clock':>6} {'macros':>7} {'gated':>6} {'removed':>7}",
-             f"{'':<9} {'':>13} {'mW':>9} {'mW':>9} {'mW':>8} {'mW':>8} {'tree':>6} {'mW':>7} {'flops':>6} "
-             f"{'edges':>7}"]
+             f"{'clock':>7} {'registers':>9} {'logic':>7} {'macros':>7} {'gated':>6} {'removed':>7}",
+             f"{'':<9} {'':>13} {'mW':>9} {'mW':>9} {'mW':>8} {'mW':>8} {'mW':>7} {'mW':>9} {'mW':>7} {'mW':>7} "
+             f"{'flops':>6} {'edges':>7}"]
     for run, result in results.items():
         window = result.get("window_ns")
-        clock = result.get("clock_mw")
-        cells = result.get("cells_total_mw")
-        share = clock / cells if clock is not None and cells else None
         lines.append(f"{run:<9} {'%d-%d' % window if window else 'n/a':>13} "
                      f"{number(result.get('cells_internal_mw'), '.3f'):>9} "
                      f"{number(result.get('cells_switching_mw'), '.3f'):>9} "
                      f"{number(result.get('cells_leakage_mw'), '.3f'):>8} "
-                     f"{number(cells, '.3f'):>8} {number(share, '.1%'):>6} "
+                     f"{number(result.get('cells_total_mw'), '.3f'):>8} "
+                     f"{number(result.get('clock_mw'), '.3f'):>7} "
+                     f"{number(result.get('registers_mw'), '.3f'):>9} "
+                     f"{number(result.get('logic_mw'), '.3f'):>7} "
                      f"{number(result.get('macro_mw'), '.3f'):>7} "
                      f"{number(result.get('gated_share'), '.1%'):>6} "
                      f"{number(result.get('removed_share'), '.1%'):>7}")

@@ -10,6 +10,9 @@ read_verilog $checkpoints/final.v
 link_design fretwork
 read_sdc $sdc_func
 read_spef $checkpoints/final.spef
+# The tree is built, so its pins take their own slews. With ideal clocks the internal power of every clock pin
+# is looked up at the ideal clock's slew.
+set_propagated_clock [all_clocks]
 
 # ACTIVITY WINDOW
 set channel [open $power_dir/$run.window]
