@@ -34,7 +34,15 @@ set sites [expr {int(round($core_width / $site_width))}]
 if {[info exists frozen_outline]} {
   lassign $frozen_outline sites rows
 }
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+
+# The die starts at the origin, so that the abstract's size is the die. Its size keeps the margin on both sides,
+# and the core's corner lies on the first point of the site and Metal1 track grids beyond the margin.
+set corner_step 3.36
+set core_left [expr {ceil($core_margin / $corner_step) * $corner_step}]
+set core_right [expr {$core_left + $sites * $site_width}]
+set core_top [expr {$core_left + $rows * $row_height}]
+initialize_floorplan -site $site -die_area [list 0 0 [expr {$sites * $site_width + 2 * $core_margin}] \
+  [expr {$rows * $row_height + 2 * $core_margin}]] -core_area [list $core_left $core_left $core_right $core_top]
 
 # TRACKS
 # Metal1 to Metal5 follow the site grid, which the platform's own tracks miss.

@@ -33,8 +33,9 @@ set plain_flops {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set sram_row_channel 60.0     ;# between SRAM rows, for the image slices
 set sram_column_channel 80.0  ;# between the tip and ring columns, a routing channel without rows
 # The sides' halos clear the rows, and so the rails' via stacks under the TopMetal1 straps, from a corridor along
-# each outer SRAM edge, where the strips' north-south traffic turns under the SRAM block.
-set sram_halo {20.0 8.0 20.0 4.0}  ;# left bottom right top; the pins face south
+# each outer SRAM edge, where the strips' north-south traffic turns under the SRAM block. At 20 um the strips
+# next to them still overflowed by a track or two.
+set sram_halo {40.0 8.0 40.0 4.0}  ;# left bottom right top; the pins face south
 set corridor_foot 70.0         ;# corridors reach this far below the SRAM block, past the first slices
 
 # PINS
@@ -57,7 +58,7 @@ set tm1_offset 12.5
 set rail_via_columns 4        ;# cuts across each via level of the stacks from the rails to TopMetal1
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.55         ;# at 0.60 the slices' logic packed the SRAM block's corners past global routing
 set place_seed 1
 set scan_chains 8
 set pclk_chain 7
