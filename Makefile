@@ -243,9 +243,10 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/ci/checked
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/ci/placed.def --out $(BUILD)/signoff/early
 
-# The landing check: the bench and its mutants, the flow to the stitched global placement with its
-# checks and the equivalence proof, the floorplan and scan targets, and the early constraint check.
-ci: signoff-function ci-place test-check-floorplan signoff-early
+# The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
+# global placement with its checks and the equivalence proof, the floorplan and scan targets, and the early
+# constraint check.
+ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan signoff-early
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.
@@ -260,6 +261,12 @@ signoff/feed_points.toml: $(FLOW_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(FLOW_DIR)/final.def $@
 
 # FULL SIGN-OFF
-# The sign-off command on the routed layout, then the project's own checks of what it does not measure.
-signoff: final signoff/feed_points.toml scan-flush reset-check power-targets check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/fretwork
+# The project's own checks of what the sign-off command does not measure, each with its bad input, then the
+# command on the routed layout.
+# SIGNOFF_FLAGS takes --record after a change that moves the figures, and --release for the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 10
+OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
+OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan
+signoff: final signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork

@@ -25,6 +25,11 @@ guides-1             clock tree         -11         --     --                n/a
 guides-2             fill               +1.381      0      +0.196 / +0.078   0         0      3.14, 58.5%
 signoff-full4        full sign-off      +1.362      0      +0.269 / +0.085   0         0      3.14, 58.5%
 drc_extra2           DRC, extra rules   --          --     --                --        0      3.14, 58.5%
+corridors-1 to -10   global route       --          --     --                1 to 29   n/a    3.14
+corridors-5          fill               +1.143      0      +0.243 / +0.075   0         0      3.14, 58.6%
+signoff-c1           full sign-off      +1.097      0      +0.277 / +0.091   0         0      3.14, 58.6%
+corridors-11         fill               +1.139      0      +0.262 / +0.073   0         0      3.14, 58.5%
+signoff-c2           full sign-off      +1.048      0      +0.274 / +0.088   0         0      3.14, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -35,3 +40,6 @@ Records:
 - ``signoff-partial.rst``: the first partial sign-off runs
 - ``signoff-full.rst``: the full sign-off runs in both modes
 - ``guides.rst``: unit placement guides
+- ``corridors.rst``: routing reserve beside the SRAM block (runs corridors-1 to -11, c1 and c2)
+- ``power-basis.rst``: the project's power figures against the sign-off command's
+- ``views.rst``: hand-off views and their read-back
