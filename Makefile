@@ -232,7 +232,7 @@ clean-flow:
 # Each sign-off run gets its own folder, because a run empties the folder it writes.
 SIGNOFF_CONFIG := signoff/fretwork.toml
 
-.PHONY: ci bench signoff-function signoff-early signoff doc-picture
+.PHONY: ci bench signoff-function signoff-early signoff drc-extra doc-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -259,6 +259,15 @@ doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl
 # Where the chip's TopMetal2 straps are taken to cross the block's TopMetal1 straps, for the drop check.
 signoff/feed_points.toml: $(FLOW_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(FLOW_DIR)/final.def $@
+
+# EXTRA DRC RULES
+# The sign-off leaves out the kit's extra DRC rules above 10,000 cells, a release too, so they run here on the
+# same GDS with the sign-off's configuration and only that setting turned on. They take over half an hour.
+drc-extra: $(FLOW_DIR)/final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a name = "fretwork"' $(SIGNOFF_CONFIG) \
+	  > $(BUILD)/fretwork_extra.toml
+	grep -q "^extra_rules = true$$" $(BUILD)/fretwork_extra.toml
+	signoff run $(BUILD)/fretwork_extra.toml --only drc --out $(BUILD)/signoff/drc_extra
 
 # FULL SIGN-OFF
 # The project's own checks of what the sign-off command does not measure, each with its bad input, then the

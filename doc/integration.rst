@@ -57,8 +57,8 @@ What the timing models hold:
 ======  ===================  ===================  ===================
 clock   slow                 typical              fast
 ======  ===================  ===================  ===================
-clk     1.422 to 2.196 ns    0.909 to 1.431 ns    0.615 to 0.975 ns
-pclk    0.817 to 0.911 ns    0.540 to 0.593 ns    0.368 to 0.408 ns
+clk     1.326 to 2.103 ns    0.860 to 1.364 ns    0.580 to 0.934 ns
+pclk    0.776 to 0.818 ns    0.506 to 0.536 ns    0.344 to 0.372 ns
 ======  ===================  ===================  ===================
 
 These are read from the views of the signed-off layout at 0.15 ns input slew, and the typical and
@@ -84,20 +84,19 @@ pclk``, and a chip flow without it can write these words in its place.
 Outline and pins
 ----------------
 
-The die is 2,303.04 by 1,462.38 um. Its origin in the DEF is at (0.24, 0.24) um, not at zero. The
-LEF's ``SIZE`` (2,303.28 by 1,462.62 um) counts from zero, so the abstract includes an empty strip
-0.24 um wide along its west and south edges. The GDS cell ``fretwork`` has the LEF's coordinates.
+The die is 2,303.04 by 1,462.38 um with its origin at zero, and the LEF's ``SIZE`` and the extent of
+the GDS cell ``fretwork`` are exactly the die.
 
 ==========================  =====  ======  =====================================
 pins                        edge   layer   position (um)
 ==========================  =====  ======  =====================================
-``clk``, ``rst_n``          south  Metal2  x 1,151.8 and 1,158.0
+``clk``, ``rst_n``          south  Metal2  x 1,151.5 and 1,157.8
 ``fe_*``                    south  Metal2  x 1,002 to 1,301
-``rep_*``                   north  Metal2  x 1,976 to 2,215, east of the SRAMs
-APB, ``pclk``, ``presetn``  north  Metal2  x 11 to 337, west of the SRAMs
+``rep_*``                   north  Metal2  x 2,032 to 2,258, east of the SRAMs
+APB, ``pclk``, ``presetn``  north  Metal2  x 11 to 284, west of the SRAMs
 ``scan_in``, ``scan_out``   west   Metal3  y 115 to 1,348 (see *Test*)
-``test_mode``               west   Metal3  y 566.4
-``scan_en``                 west   Metal3  y 1.9
+``test_mode``               west   Metal3  y 557.8
+``scan_en``                 west   Metal3  y 1.7
 ==========================  =====  ======  =====================================
 
 Every signal pin is a rectangle of 0.2 by 0.72 um at the die edge, and the east edge has none. The
@@ -108,15 +107,52 @@ Supplies
 --------
 
 The block's supply pins are the TopMetal1 straps, 4 um wide, running north and south. VDD and VSS
-alternate every 25 um, so each net has a strap every 50 um. Signals use Metal1 to Metal5 only, and
-TopMetal2 is left to the chip.
+alternate every 25 um, so each net has a strap every 50 um. Metal1 rails meet every strap through
+via stacks of four cuts a level, and Metal5 straps at a 40 um pitch cross the SRAMs' Metal4 supply
+pins. A ring of Metal5 and TopMetal1 lies in the 30 um margin. Signals use Metal1 to Metal5 only,
+and TopMetal2 is left to the chip.
 
 The static drop limit of 3% per rail was computed with the chip's TopMetal2 straps as the feed
 points. We assumed that the chip runs TopMetal2 straps east and west over the block at a pitch of
 200 um for each net, VDD and VSS 100 um apart, and that each crossing with a TopMetal1 strap of the
 same net is a via stack. ``scripts/feed_points.py`` turns that assumption into the feed points that
-the sign-off reads (``signoff/feed_points.toml``). A chip grid with a coarser pitch must recompute
-the drop. The limit is shared with the chip level, whose own drop adds to ours.
+the sign-off reads (``signoff/feed_points.toml``). The limit is shared with the chip level, whose
+own drop adds to ours.
+
+A coarser chip grid feeds each TopMetal1 strap at fewer points, so the current runs further along
+the straps. We ran the sign-off's drop check alone on the same layout with other pitches of the
+assumed TopMetal2 straps (``--pitch`` of the script):
+
+=====================  ==============  ========================
+TopMetal2 pitch        feed points     worst drop per rail
+=====================  ==============  ========================
+200 um (as assumed)    315 a net       0.067% (0.72 mV)
+600 um                 90 a net        0.154% (1.66 mV)
+=====================  ==============  ========================
+
+Power
+-----
+
+Power is given at the slow corner (1.08 V, 125 C) on the routed netlist with its extracted wires,
+in the testbench's own windows (``make power-targets``). The same build ran the sign-off.
+
+==============  =============  ==========  =========  ==========  ==================
+run             window (ns)    cells (mW)  SRAMs      of full     flops behind gates
+                                           (mW)       load
+==============  =============  ==========  =========  ==========  ==================
+full load       875-165370     21.55       2.98       100%        99.7%
+pen absent      1311-175231    0.96        0.02       4.4%        99.7%
+quarter rate    875-297010     6.68        0.28       31.0%       99.7%
+==============  =============  ==========  =========  ==========  ==================
+
+The ratios divide the cells' power, as the power targets do. In full load the cells' 21.55 mW are
+4.96 mW of clock tree and gates, 9.22 mW of registers and 7.38 mW of other logic, and 0.05 mW of it
+is leakage. With the pen absent only the clock trunk and the SRAM clock branch toggle.
+
+The sign-off command gives 29.50 mW for full load, 2.98 mW of it in the SRAMs. Its engine counts the
+flops' default internal-power table on top of their state-dependent ones, which adds about 4.6 mW,
+and its extraction at the slow corner is max RC (about 0.3 mW). The chip's power budget can take
+the sign-off's figure as a bound. The run record *power-basis* has the trace.
 
 Clocks and resets
 -----------------
@@ -162,14 +198,14 @@ stage. The flow writes the order of every chain to ``build/flow/reports/chains.t
 =====  =====  =====  ===============  ================
 chain  clock  flops  ``scan_in`` y    ``scan_out`` y
 =====  =====  =====  ===============  ================
-0      clk    1,065  114.9            120.8
-1      clk    1,066  290.0            296.3
-2      clk    1,066  465.6            471.5
-3      clk    1,065  640.7            646.6
-4      clk    1,066  815.9            822.2
-5      clk    1,066  991.4            997.3
-6      clk    1,066  1,166.6          1,172.9
-7      pclk   135    1,342.1          1,348.0
+0      clk    1,065  115.1            121.0
+1      clk    1,066  290.2            296.1
+2      clk    1,066  465.4            471.7
+3      clk    1,065  640.9            646.8
+4      clk    1,066  816.1            821.9
+5      clk    1,066  991.2            997.5
+6      clk    1,066  1,166.8          1,172.6
+7      pclk   135    1,341.9          1,347.8
 =====  =====  =====  ===============  ================
 
 In shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz (40 ns). ``test_mode``

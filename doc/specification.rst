@@ -344,12 +344,12 @@ south, flush with the north edge of the core:
 
 - tip SRAMs in the west column and ring SRAMs in the east column, T0 and R0 at the bottom;
 - 60 um channels under the upper two rows, for the slices of the SRAMs above them;
-- an 80 um channel between the columns and a 20 um corridor along each outer SRAM edge, without
+- an 80 um channel between the columns and a 40 um corridor along each outer SRAM edge, without
   placement rows from 70 um below the SRAM block to the north edge;
 - halos of 8 um on the pin side and 4 um on top, kept free of cells.
 
 The SRAM block is 1,649 um wide and 694 um tall. Below it the core holds about 708 um for the lane
-band and the solver band (190 um), and beside it two strips of about 297 um.
+band and the solver band (190 um), and beside it two strips of about 297 um, the corridors included.
 
 Routing channels
 ~~~~~~~~~~~~~~~~
@@ -357,34 +357,34 @@ Routing channels
 Every net between the logic under the SRAM block and the slices, the APB slave or the report queue
 above it crosses one or more SRAM rows on Metal2 or Metal4, in the central channel or in one of the
 two strips. The address, control and clock of each SRAM leave its pins at the middle of its bottom
-edge, and the slices' read words and line sums run to the solver, so about half of each column's
-traffic takes the central channel. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of
+edge, and the slices' read words and line sums run to the solver, so much of each column's traffic
+takes the central channel. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of
 Metal1, Metal4 and Metal5 as reserve for the detailed router and for later metal changes.
 
 The count below is ``make channel-count`` on the routed DEF: for the middle of each SRAM row, the
 nets that cross it in each passage, against the tracks that are free of supply shapes and the
-capacity left after the reserve. In the first layout (run ``full4``) the channel was 50 um wide with
-rows in it, and the via stacks from the rails to the two TopMetal1 straps over it took 18 of its 104
-tracks on each layer. Its 142 crossing nets at SRAM row 0 against a capacity of 103 left global
-routing 1,664 tracks over, and that layout routed only with no reserve at all.
+capacity left after the reserve. In the first layout the channel was 50 um wide with rows in it,
+and the via stacks from the rails to the two TopMetal1 straps over it took 18 of its 104 tracks on
+each layer. Its 142 crossing nets at SRAM row 0 against a capacity of 103 left global routing 1,664
+tracks over, and that layout routed only with no reserve at all.
 
-====================  ======  ======  ======  ==========  =========  =========
-passage at SRAM row   layer   tracks  free    capacity    nets,      nets,
-                                                          row 0      row 1
-====================  ======  ======  ======  ==========  =========  =========
-central channel       Metal2  167     167     58          65         44
-central channel       Metal4  167     167     141         88         66
-each strip            Metal2  681     624     218         95         96
-each strip            Metal4  681     624     530         186        173
-====================  ======  ======  ======  ==========  =========  =========
+=================  ======  ======  ====  ========  ===========  ===========
+passage            layer   tracks  free  capacity  nets, row 0  nets, row 1
+=================  ======  ======  ====  ========  ===========  ===========
+central channel    Metal2  166     166   58        73           47
+central channel    Metal4  166     166   141       111          74
+west strip         Metal2  681     630   220       109          106
+west strip         Metal4  681     630   535       164          148
+east strip         Metal2  680     623   218       95           96
+east strip         Metal4  680     623   529       145          156
+=================  ======  ======  ====  ========  ===========  ===========
 
-The strips' rows show the busier of the two. The central channel now carries 153 nets at row 0
-against a capacity of 199, and global routing ends with no overflow. We widened the channel to the
-count with a quarter in hand, took the rows out of it so that it holds no via stacks, and cut the
-stacks to four cuts a level everywhere. The outer corridors serve the same purpose where the strips'
-traffic turns under the block, which was the next overflow once the central channel had room. The
-rows removed take 82,000 um2 (3.7%) of the placement rows. Utilization counts cells and macros over
-the core, so it stays at 56% at the start and 58.6% once routed.
+The central channel is sized to the count with a quarter in hand, and it has no rows, so it holds no
+via stacks. The stacks are cut to four cuts a level everywhere. The outer corridors serve where the
+strips' north-south traffic turns under the block, and a placement density of 0.55 spreads the
+slice logic that would otherwise pack the block's corners. Global routing then ends with no
+overflow. The rows removed take 113,000 um2 (5.1%) of the placement rows. Utilization counts cells
+and macros over the core, so it stays at 56% at the start and 58.5% once routed.
 
 Placement guides, found from each unit's register names, seed global placement:
 

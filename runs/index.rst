@@ -30,6 +30,7 @@ corridors-5          fill               +1.143      0      +0.243 / +0.075   0  
 signoff-c1           full sign-off      +1.097      0      +0.277 / +0.091   0         0      3.14, 58.6%
 corridors-11         fill               +1.139      0      +0.262 / +0.073   0         0      3.14, 58.5%
 signoff-c2           full sign-off      +1.048      0      +0.274 / +0.088   0         0      3.14, 58.5%
+closure              full sign-off      +1.048      0      +0.274 / +0.088   0         0      3.14, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -43,3 +44,4 @@ Records:
 - ``corridors.rst``: routing reserve beside the SRAM block (runs corridors-1 to -11, c1 and c2)
 - ``power-basis.rst``: the project's power figures against the sign-off command's
 - ``views.rst``: hand-off views and their read-back
+- ``closure.rst``: clean-checkout sign-off at the frozen outline, recorded

@@ -1,15 +1,14 @@
 views: hand-off views and their read-back
 =========================================
 
-We built the hand-off views from a frozen copy of the last signed-off layout (its routed files, kept
-while the layout is rebuilt) and read each one back. The views went to a folder of their own, with
-the layout's files marked as up to date so that make would not rebuild them::
+We first built the hand-off views from a copy of the layout of run ``full4`` and reviewed the
+rules, then built and read them back again on the layout with the routing corridors (the layout of
+runs ``c2`` and ``closure``)::
 
-   make views views-check test-views-check FLOW_DIR=build/baseline/flow VIEWS=build/views_try \
-     -o build/baseline/flow/15_fill.odb -o build/baseline/flow/final.spef ...
+   make views views-check test-views-check
 
-The three model sessions took 18 s together, the read-back 8 s and the six bad views 9 s. These
-figures are to be refreshed on the final layout.
+The three model sessions, the read-back and the six bad views took 35 s together. The lines below
+are from the second build, and the density figures from the first layout.
 
 Review of the view rules
 ------------------------
@@ -53,32 +52,40 @@ The link of the LEF and the slow model at a one-instance top in OpenROAD, with i
 
    link: top with 22 ports from 237 pins of the LEF, supplies left out
    link: u_fretwork linked to fretwork_slow/fretwork with 235 pins
-   link: setup from fe_valid at u_fretwork/fe_valid: required 6.31, arrival 3.51, slack 2.80 ns (MET)
-   link: setup to rep_valid at rep_valid: required 4.13, arrival 0.65, slack 3.49 ns (MET)
+   link: setup from fe_valid at u_fretwork/fe_valid: required 6.18, arrival 3.52, slack 2.67 ns (MET)
+   link: setup to rep_valid at rep_valid: required 4.13, arrival 0.59, slack 3.55 ns (MET)
+   link: setup from paddr* at u_fretwork/paddr[7]: required 16.87, arrival 10.01, slack 6.86 ns (MET)
+   link: setup to pready at pready: required 9.74, arrival 0.66, slack 9.08 ns (MET)
    link: LEF and slow model at a one-instance top: PASS
 
 The slow model's port arcs against the port budgets, and the corners against each other:
 
 .. code-block:: text
 
-   budgets: fe_valid fe_data[*]                      setup 0.723 (fe_valid) + tree 2.196 + outside 3.500 = 6.419 <= 8.435 ns: PASS
+   budgets: fe_valid fe_data[*]                      setup 0.945 (fe_valid) + tree 2.103 + outside 3.500 = 6.548 <= 8.435 ns: PASS
    budgets:   5 of 65 ports have no arc: fe_data[59] fe_data[60] fe_data[61] fe_data[62] fe_data[63]
-   budgets: rep_valid rep_data[*]                    output 3.216 (rep_data[60]) - tree 1.422 + outside 4.300 = 6.094 <= 8.435 ns: PASS
-   budgets: psel penable pwrite paddr[*] pwdata[*]   setup 2.243 (paddr[6]) + tree 0.911 + outside 10.000 = 13.154 <= 19.740 ns: PASS
-   budgets: prdata[*] pready pslverr                 output 1.611 (pready) - tree 0.817 + outside 10.000 = 10.794 <= 19.740 ns: PASS
-   corners: clock-to-output of rep_data[57]: slow 2.680, typical 1.724, fast 1.169 ns (fast/slow 0.44, at most 0.8): PASS
+   budgets: fe_ready                                 output 2.816 (fe_ready) - tree 1.308 + outside 3.500 = 5.008 <= 8.435 ns: PASS
+   budgets: rep_ready                                setup 0.049 (rep_ready) + tree 2.103 + outside 4.300 = 6.452 <= 8.435 ns: PASS
+   budgets: rep_valid rep_data[*]                    output 3.044 (rep_data[60]) - tree 1.308 + outside 4.300 = 6.036 <= 8.435 ns: PASS
+   budgets: psel penable pwrite paddr[*] pwdata[*]   setup 2.126 (paddr[7]) + tree 0.818 + outside 10.000 = 12.944 <= 19.740 ns: PASS
+   budgets: prdata[*] pready pslverr                 output 1.496 (pready) - tree 0.741 + outside 10.000 = 10.754 <= 19.740 ns: PASS
+   corners: clock-to-output of scan_out[2]: slow 2.650, typical 1.713, fast 1.161 ns (fast/slow 0.44, at most 0.8): PASS
 
 The ports without arcs are the reserved bits 63 to 59 of the front-end beat and the byte bits 1
 and 0 of ``paddr``, which nothing reads. The GDS and the netlists:
 
 .. code-block:: text
 
-   gds: extent (0.240, 0.240) to (2303.280, 1462.620) um
-   gds: LEF outline (0, 0) to (2303.280, 1462.620) um
-   gds: note, the LEF outline includes an empty strip of 0.240 um on the west and 0.240 um on the south
+   gds: top cells fretwork, database unit 0.001 um
+   gds: extent (0.000, 0.000) to (2303.040, 1462.380) um
+   gds: LEF outline (0, 0) to (2303.040, 1462.380) um
    gds: top cell and extent against the LEF: PASS
    ports: the LEF has 22 signal ports (235 pins) and the supplies VDD VSS
    ports: names, directions and widths against fretwork.v and fretwork_power.v: PASS
+
+On the first layout the die started at (0.24, 0.24) um, and the LEF's ``SIZE`` counted from zero,
+so the abstract was 0.24 um larger than the die on the west and south. The floorplan now puts the
+die at the origin, and the abstract is the die.
 
 Each part failed on its bad view:
 
@@ -86,10 +93,10 @@ Each part failed on its bad view:
 bad view               line that failed
 =====================  =====================================================================
 model_pin              ``link: LEF pin rep_ready has no pin in the model``
-setup_enlarged         ``budgets: fe_valid fe_data[*] setup 5.723 ... = 11.419 <= 8.435 ns: FAIL``
-slow_as_fast           ``corners: ... slow 2.796, typical 1.799, fast 2.796 ns (fast/slow 1.00 ...): FAIL``
+setup_enlarged         ``budgets: fe_valid fe_data[*] setup 5.945 ... = 11.548 <= 8.435 ns: FAIL``
+slow_as_fast           ``corners: ... slow 2.682, typical 1.723, fast 2.682 ns (fast/slow 1.00 ...): FAIL``
 unknown_constraint     ``FAIL: ...core_ports.sdc:10: line not understood: set_input_transition ...``
-lef_size               ``gds: the layout's north-east corner (2303.280, 1462.620) is not the LEF's SIZE``
+lef_size               ``gds: the layout's north-east corner (2303.040, 1462.380) is not the LEF's SIZE``
 port_renamed           ``ports: rep_ready is a pin of the LEF and no port of fretwork.v``
 =====================  =====================================================================
 
@@ -124,8 +131,6 @@ Estimates and open items
   models.
 - The models are functional only. No shift-mode model is written, so shift timing at the chip has
   to be flat.
-- The LEF's outline includes the 0.24 um strip between zero and the die origin on the west and
-  south. A chip that abuts the block there leaves that gap.
 - The port constraint files source the sign-off command's helper by its installed path, which a
   chip team may not have.
 - Not run here: the views on the final layout, which the next layout run replaces.
