@@ -228,19 +228,19 @@ the block on Activ and on Metal1 to TopMetal1, and TopMetal2 over it is the chip
 abstract blocks Metal1 to TopMetal1 over the whole die, fill that works from the abstract leaves
 the block bare, so it must be drawn against the merged GDS, with the block's shapes kept clear.
 
-We ran the kit's density rules once on the signed-off block's GDS (``run_drc.py --density_only``,
-11 minutes). Only minimums failed, as expected without fill:
+We ran the kit's density rules once on the GDS of the signed-off layout (``run_drc.py
+--density_only``, 8 minutes). Only minimums failed, as expected without fill:
 
 ==========  ===========  ===========  ===============================
 layer       density      global min   800 um windows under 25%
 ==========  ===========  ===========  ===============================
-Activ       31.70%       35%          none
-GatPoly     22.59%       15%          no window rule
-Metal1      26.82%       35%          2 of 15
-Metal2      14.91%       35%          12 of 15
-Metal3      18.53%       35%          9 of 15
-Metal4      16.64%       35%          12 of 15
-Metal5      7.44%        35%          15 of 15
+Activ       30.70%       35%          none
+GatPoly     21.37%       15%          no window rule
+Metal1      26.49%       35%          2 of 15
+Metal2      15.08%       35%          12 of 15
+Metal3      18.05%       35%          9 of 15
+Metal4      16.00%       35%          12 of 15
+Metal5      7.58%        35%          15 of 15
 TopMetal1   16.18%       25%          no window rule
 TopMetal2   0%           25%          no window rule
 ==========  ===========  ===========  ===============================

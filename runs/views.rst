@@ -8,7 +8,7 @@ runs ``c2`` and ``closure``)::
    make views views-check test-views-check
 
 The three model sessions, the read-back and the six bad views took 35 s together. The lines below
-are from the second build, and the density figures from the first layout.
+are from the second build.
 
 Review of the view rules
 ------------------------
@@ -103,19 +103,20 @@ port_renamed           ``ports: rep_ready is a pin of the LEF and no port of fre
 Density
 -------
 
-The kit's density rules ran once on the signed-off GDS, in 642 s:
+The kit's density rules ran on the GDS of the first layout (642 s) and again on that of the
+signed-off layout with the corridors (463 s). The second run:
 
 .. code-block:: text
 
-   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=build/baseline/flow/final.gds \
-     --topcell=fretwork --density_only --density_thr=4 --mp=4 --run_dir=build/views_try/density/run
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=build/flow/final.gds \
+     --topcell=fretwork --density_only --density_thr=4 --mp=4 --run_dir=build/density/run
 
-   Activ      Density % = 31.70%  [Min = 35.00%,  Max = 55.00%]
-   Metal2     Density % = 14.91%  [Min = 35.00%,  Max = 60.00%]
-   Metal5     Density % =  7.44%  [Min = 35.00%,  Max = 60.00%]
+   Activ      Density % = 30.70%  [Min = 35.00%,  Max = 55.00%]
+   Metal2     Density % = 15.08%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % =  7.58%  [Min = 35.00%,  Max = 60.00%]
    TopMetal1  Density % = 16.18%  [Min = 25.00%,  Max = 70.00%]
-   Violated rules are : {'M4.j', 'M2.j', 'M4Fil.h', 'TM2.c', 'M3Fil.h', 'M2Fil.h', 'M1Fil.h', 'TM1.c',
-   'M1.j', 'M3.j', 'M5Fil.h', 'AFil.g', 'M5.j'}
+   Violated rules are : {'M2Fil.h', 'M3Fil.h', 'M1Fil.h', 'M2.j', 'TM1.c', 'M1.j', 'M5Fil.h', 'M4Fil.h',
+   'M4.j', 'M5.j', 'TM2.c', 'AFil.g', 'M3.j'}
 
 Every failure is a minimum, as expected of a block without fill. The figures by layer are in
 *Integration notes*, *Fill and density*. The deck found no boundary on the datatype it reads and
