@@ -125,6 +125,12 @@ quarter rate       6.668 mW     6.602 mW    30.5%        8.201 mW, 30.8%
 The gated-flop share is 99.7% in every run, and the check still fails on a pen-absent limit of 1%
 and on an idle dump whose clock was renamed.
 
+On the later layout with the routing corridors (runs ``closure`` and ``release-1.0``) the same
+method gives 21.55 mW of cells at full load, 0.96 mW (4.4%) with the pen absent and 6.68 mW (31.0%)
+at quarter rate, and the sign-off's engine 29.50 mW with the SRAMs. The pen-absent figure rose
+with the clock tree, which takes 0.88 mW in idle there against 0.76 mW on the full4 layout. Those are the figures that the
+README and *Integration notes* give.
+
 Not checked
 -----------
 
