@@ -31,6 +31,8 @@ signoff-c1           full sign-off      +1.097      0      +0.277 / +0.091   0  
 corridors-11         fill               +1.139      0      +0.262 / +0.073   0         0      3.14, 58.5%
 signoff-c2           full sign-off      +1.048      0      +0.274 / +0.088   0         0      3.14, 58.5%
 closure              full sign-off      +1.048      0      +0.274 / +0.088   0         0      3.14, 58.5%
+release-1.0          release sign-off   +1.048      0      +0.274 / +0.088   0         0      3.14, 58.5%
+drc_extra            DRC, extra rules   --          --     --                --        0      3.14, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -45,3 +47,4 @@ Records:
 - ``power-basis.rst``: the project's power figures against the sign-off command's
 - ``views.rst``: hand-off views and their read-back
 - ``closure.rst``: clean-checkout sign-off at the frozen outline, recorded
+- ``release.rst``: release sign-off, the extra DRC rules and the views of release 1.0
