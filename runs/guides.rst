@@ -35,3 +35,7 @@ The guides stay on. What is left of the overflow is the SRAM address, control an
 the central channel, which the guides cannot move. Routing with the adjustments needs a wider
 channel, which changes the frozen outline. The SRAM clock lead is now 0.15 ns over the plan's
 0.5 ns, which adds hold margin at the SRAM inputs and takes setup margin from them.
+
+The statement above that a wider channel changes the frozen outline was wrong. Utilization counts
+cells and macros over the core, and the SRAM block had about 312 um of strip on either side, so the
+channel was widened inside the same outline (``runs/corridors.rst``).
