@@ -128,7 +128,12 @@ TopMetal2 pitch        feed points     worst drop per rail
 =====================  ==============  ========================
 200 um (as assumed)    315 a net       0.067% (0.72 mV)
 600 um                 90 a net        0.154% (1.66 mV)
+1,200 um               45 a net        0.300% (3.25 mV)
 =====================  ==============  ========================
+
+The drop grows about in proportion to the pitch, and even one TopMetal2 strap a net across the
+block stays a tenth of the limit, so the chip's grid is free to be coarse over the block as long as
+every TopMetal1 strap is reached.
 
 Power
 -----
