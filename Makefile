@@ -148,7 +148,7 @@ $(VIEWS_CHECK)/ports.passed: $(VIEWS)/fretwork.lef $(VIEWS)/fretwork.v $(VIEWS)/
 # Each part must reject a bad view made at run time from a rule in tests/cases, and a reader that meets a line it
 # does not know must stop.
 test-views-check: $(addprefix $(VIEWS_CHECK)/,model_pin/rejected setup_enlarged/rejected hold_enlarged/rejected \
-  scan_setup_enlarged/rejected slow_as_fast/rejected unknown_constraint/rejected outside_source/rejected \
+  scan_setup_enlarged/rejected scan_enable_enlarged/rejected slow_as_fast/rejected unknown_constraint/rejected outside_source/rejected \
   lef_size/rejected port_renamed/rejected)
 
 # A model that lost the pin rep_ready must fail the link.
@@ -187,6 +187,16 @@ $(VIEWS_CHECK)/scan_setup_enlarged/rejected: $(VIEWS)/fretwork_shift_slow.lib te
 	! cmp -s $< $(@D)/fretwork_shift_slow.lib
 	$(BUDGET_CHECK) $(SHIFT_MODELS) --slow $(@D)/fretwork_shift_slow.lib > $(@D)/budgets.txt; test $$? -eq 1
 	grep "^setup: scan_in\[0\] and 6 more .*: FAIL" $(@D)/budgets.txt
+	touch $@
+
+# A setup arc at scan_en 45 ns long in the slow shift model must break the scan enable budget.
+$(VIEWS_CHECK)/scan_enable_enlarged/rejected: $(VIEWS)/fretwork_shift_slow.lib tests/cases/scan_enable_enlarged.sed \
+  scripts/views_budgets.py
+	mkdir -p $(@D)
+	sed -f tests/cases/scan_enable_enlarged.sed $< > $(@D)/fretwork_shift_slow.lib
+	! cmp -s $< $(@D)/fretwork_shift_slow.lib
+	$(BUDGET_CHECK) $(SHIFT_MODELS) --slow $(@D)/fretwork_shift_slow.lib > $(@D)/budgets.txt; test $$? -eq 1
+	grep "^setup: scan_en .*: FAIL" $(@D)/budgets.txt
 	touch $@
 
 # The slow model renamed as the fast one must fail the comparison of corners.

@@ -34,7 +34,7 @@ prdata        out  32     pclk     APB read data
 pready        out  1      pclk     APB transfer complete
 pslverr       out  1      pclk     APB error response
 test_mode     in   1               test mode: clock gates open, reset synchronizers bypassed
-scan_en       in   1               scan shift enable
+scan_en       in   1      both     scan shift enable, high to shift and low to capture
 scan_in       in   8               scan chain inputs
 scan_out      out  8      both     scan chain outputs (chain 7 is the ``pclk`` chain)
 ============  ===  =====  =======  =============================================================
@@ -311,3 +311,7 @@ Test mode
 With ``test_mode`` high every clock gate is open and both reset synchronizers pass their reset
 input straight through. With ``scan_en`` high as well, the eight chains shift from ``scan_in`` to
 ``scan_out``, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, both clocks at 25 MHz.
+With ``scan_en`` low, the next edge of each clock captures every flop's functional input.
+``test_mode`` stays high through shift and capture, and ``scan_en`` switches between the two with
+the clocks running, so it is timed against both clocks (see *Fretwork-ASD specification*, *Timing
+budgets*).

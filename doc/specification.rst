@@ -254,7 +254,9 @@ clk      8.695 ns     everything else           40 ns
 pclk     20 ns        APB slave, shadow set     40 ns
 =======  ===========  ========================  ==============
 
-The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high). Every flop is
+The constraint modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (``test_mode``
+high, both clocks at 25 MHz). In ``shift`` the scan enable is an input, so the shift and capture
+cycles are timed together, and so is the switch of ``scan_en`` between them. Every flop is
 a scan flop (``sg13g2_sdfrbpq_1``) on one of eight chains. Chain 7 holds the ``pclk`` flops, so no
 chain mixes clocks, and no chain ends on a synchronizer's first stage.
 
@@ -529,4 +531,10 @@ multiplier, then accumulator add            one cycle each, with the select befo
 front-end inputs                            8.70 - 3.5 ns, into the input register
 report and front-end outputs                4.3 and 3.5 ns outside, driven from flops
 APB inputs and outputs                      10 ns outside, of a 20 ns period
+scan inputs and outputs (``shift``)         10 ns outside, of a 40 ns period, from the mean clock
+                                            arrival of the chain's own clock
+``scan_en`` (``shift``)                     10 ns outside, of a 40 ns period, from the mean clock
+                                            arrival of each scan flop's own clock
 ==========================================  ===================================================
+
+Every outside minimum is 0 ns, so an input may change at the mean clock arrival.
