@@ -66,10 +66,29 @@ foreach column {tip ring} {
 # the first slices to the north edge, row channels included. The corridors then hold neither cells nor the rails' via
 # stacks under the TopMetal1 straps, which took half the Metal2 and Metal4 tracks where the north-south traffic
 # rises and turns into the row channels.
+#
+# A TopMetal1 strap just inside a row channel's mouth put its via stacks across the horizontal tracks on which the
+# channel's nets enter, and the west mouth of the first channel was the one tile that global routing overflowed.
+# Each corridor edge that faces the row channels therefore moves past the footprint of any strap that reaches
+# within one router tile of it. The straps alternate between the nets every half pitch from the core's edge.
+set strap_first [expr {[$core xMin] / double($dbu) + $tm1_offset}]
+set strap_step [expr {$tm1_pitch / 2.0}]
+proc past_strap {edge side} {
+  upvar strap_first first strap_step step tm1_width strap_width route_tile tile
+  set index [expr {int(floor(($edge - $first) / $step))}]
+  foreach centre [list [expr {$first + $index * $step}] [expr {$first + ($index + 1) * $step}]] {
+    set low [expr {$centre - $strap_width / 2.0}]
+    set high [expr {$centre + $strap_width / 2.0}]
+    if {$side eq "east" && $high > $edge && $low < $edge + $tile} { return $high }
+    if {$side eq "west" && $low < $edge && $high > $edge - $tile} { return $low }
+  }
+  return $edge
+}
 set corridors [list \
-  [list [expr {round(($west_x - $halo_left) * $dbu)}] [expr {round($west_x * $dbu)}]] \
-  [list [expr {round(($west_x + $width) * $dbu)}] [expr {round($east_x * $dbu)}]] \
-  [list [expr {round(($east_x + $width) * $dbu)}] [expr {round(($east_x + $width + $halo_right) * $dbu)}]]]
+  [list [expr {round(($west_x - $halo_left) * $dbu)}] [expr {round([past_strap $west_x east] * $dbu)}]] \
+  [list [expr {round([past_strap [expr {$west_x + $width}] west] * $dbu)}] [expr {round([past_strap $east_x east] * $dbu)}]] \
+  [list [expr {round([past_strap [expr {$east_x + $width}] west] * $dbu)}] \
+    [expr {round(($east_x + $width + $halo_right) * $dbu)}]]]
 set corridor_bottom [expr {round(($core_top - 3 * $height - 2 * $sram_row_channel - $corridor_foot) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]

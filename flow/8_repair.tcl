@@ -27,6 +27,24 @@ buffer_tree [[[$scan_enable_buffer findITerm X] getNet] getName] scan_enable_tre
 set_signoff_parts -noise_cures 0
 estimate_parasitics -placement
 repair_design -case_ports
+
+# SCAN ENABLE TREE KEPT
+# The setup repair after the clock tree rebuffers every net where paths meet for area, which left this tree 16
+# levels deep in inverter pairs. Its inner nets are kept as built, so that later repairs only size its buffers
+# and reach its leaf nets, where hold buffers go.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set inner_nets [list $scan_enable_net]
+foreach inst [lindex [repeater_cone $scan_enable_net] 0] {
+  set output [[repeater_output $inst] getNet]
+  if {[lsearch -exact [lmap iterm [input_pins $output] { is_repeater [$iterm getInst] }] 1] >= 0} {
+    lappend inner_nets $output
+  }
+}
+foreach net $inner_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "stage: [llength $inner_nets] inner nets of the scan enable tree kept as built"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_design_area

@@ -1,3 +1,5 @@
+source flow/buffer_tree.tcl
+
 proc clock_pin_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} { return "" }
@@ -76,6 +78,35 @@ proc report_stage {stage {extra {}}} {
       lappend lines [format "clk_latency_mean_%s_ns %.3f" $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
       lappend lines [format "clk_latency_max_%s_ns %.3f" $scene [tcl::mathfunc::max {*}$times]]
       lappend lines [format "clk_register_spread_%s_ns %.3f" $scene [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+
+  # SCAN ENABLE
+  # The buffers between the port and the scan flops, the depth of the deepest flop, and the worst slack of the
+  # paths from the port, which only shift mode times.
+  set scenes [lmap handle [sta::scenes] { $handle name }]
+  if {"shift_slow" in $scenes} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set buffers 0
+    set depth 0
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [input_pins $net] {
+          set inst [$iterm getInst]
+          if {![is_repeater $inst]} continue
+          incr buffers
+          lappend next [[repeater_output $inst] getNet]
+        }
+      }
+      if {[llength $next]} { incr depth }
+      set nets $next
+    }
+    lappend lines "scan_enable_buffers $buffers" "scan_enable_depth $depth"
+    foreach {side scene label} {max shift_slow setup max shift_fast setup min shift_slow hold min shift_fast hold} {
+      with_output_to_variable path [list report_checks -path_delay $side -scenes $scene -from [get_ports scan_en] -digits 3]
+      if {[regexp {(-?[0-9.]+)\s+slack} $path -> slack]} { lappend lines "scan_enable_${label}_slack_${scene}_ns $slack" }
     }
   }
 
