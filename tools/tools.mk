@@ -38,16 +38,21 @@ $(FLOW_DIR)/ci/checked: flow/ci_checks.tcl $(FLOW_COMMON)
 	touch $@
 
 # TIMING MODELS AND ABSTRACT (laypnr, one mode and corner a session)
+# laypnr stamps its name and build on the first line of each view. The stamp is replaced by the make target, so
+# that the committed views do not depend on the tool's build.
+VIEW_STAMP := sed -i '1s|^/\* generated-by: .* \*/$$|/* Timing model written by make views from the routed layout */|'
 $(VIEWS)/fretwork_shift_%.lib:
 	mkdir -p $(VIEWS)
 	VIEW_MODE=shift VIEW_CORNER=$* VIEWS=$(VIEWS) MODEL_CONSTRAINTS=$(MODEL_CONSTRAINTS) $(ROUTER) flow/views.tcl \
 	  > $(VIEWS)/shift_$*.log 2>&1 || { tail -30 $(VIEWS)/shift_$*.log; exit 1; }
 	grep "^view:" $(VIEWS)/shift_$*.log
+	$(VIEW_STAMP) $@
 $(VIEWS)/fretwork_%.lib:
 	mkdir -p $(VIEWS)
 	VIEW_MODE=func VIEW_CORNER=$* VIEWS=$(VIEWS) MODEL_CONSTRAINTS=$(MODEL_CONSTRAINTS) $(ROUTER) flow/views.tcl \
 	  > $(VIEWS)/$*.log 2>&1 || { tail -30 $(VIEWS)/$*.log; exit 1; }
 	grep "^view:" $(VIEWS)/$*.log
+	$(VIEW_STAMP) $@
 
 # HAND-OFF CONSTRAINTS (laypnr, both modes in one session)
 $(VIEW_CONSTRAINTS) &:
