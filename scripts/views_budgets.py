@@ -198,8 +198,6 @@ LINES = {
     "folder": re.compile(r"set\s+constraints\s+\[file\s+dirname\s+\[info\s+script\]\]$"),
     "source": re.compile(r"source\s+\$constraints/(\S+\.sdc)$"),
     "false": re.compile(r"set_false_path\s+-(from|to)\s+" + PORTS + r"$"),
-    "other_clock": re.compile(r"set_false_path\s+-from\s+\[get_clocks\s+\w+\]\s+-through\s+" + PORTS
-                              + r"\s+-to\s+\[get_clocks\s+\w+\]$"),
     "delay": re.compile(r"set_(input|output)_delay\s+-clock\s+(\w+)\s+-(max|min)\s+([\d.]+)\s+(?:-add_delay\s+)?"
                         + PORTS + r"$"),
     "uncertainty": re.compile(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+\[all_clocks\]$"),
@@ -257,10 +255,6 @@ class Constraints:
                 self.read(match[1])
             elif kind == "false":
                 (self.false_from if match[1] == "from" else self.false_to).extend(patterns(match))
-            elif kind == "other_clock":
-                # Each arc of a model names the clock of the registers that it ends at, so the budget of a port's
-                # other clock never meets it.
-                pass
             elif kind == "delay":
                 self.delays.append((match[1], match[2], match[3], float(match[4]), patterns(match), name))
             elif kind == "uncertainty":
