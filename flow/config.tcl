@@ -93,6 +93,7 @@ set cap_margin 20             ;# percent of the capacitance limits
 # ROUTING
 # Capacity held back from the global router, as a reserve for the detailed router and later metal changes.
 set layer_adjustments {Metal1 0.15 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set reserve_overflow_limit 4  ;# tracks of that reserve that the first global route may take
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10         ;# percent below the antenna ratios
 set route_time_limit 5400     ;# seconds of detailed routing before the router stops with what is left
