@@ -8,7 +8,7 @@ foreach inst [get_cells sram_clock_*] {
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_with_test_mode -slew_margin $slew_margin -cap_margin $cap_margin
 
 # SETUP AND HOLD
 # Both corners and both modes are loaded, so hold is repaired at the fast corner and at the slow one, where the

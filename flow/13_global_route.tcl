@@ -31,7 +31,7 @@ puts "stage: global route ends $overflow tracks into the reserve, no edge short 
 # Routes that detour through the SRAM channels are longer than the placement's estimate, so slew and load are
 # repaired again with a margin for the extraction still to come.
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_with_test_mode -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

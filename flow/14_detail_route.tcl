@@ -14,7 +14,7 @@ finish_route
 # out over the load limit there, so slew and load are repaired with a margin and the changed nets routed again.
 extract_parasitics -ext_model_file $rc_rules -for_timing
 global_route -start_incremental
-repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+repair_design_with_test_mode -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/route_drc.rpt \

@@ -1,5 +1,21 @@
 source flow/buffer_tree.tcl
 
+# Case analysis holds test_mode in both modes, so the timer gives its tree no slew and the repair passes it by.
+# The area sizing after the clock tree had shrunk that tree to 2.52 ns of slew at the sign-off's extraction. The
+# repair therefore runs with test_mode free, and the case analysis of each mode is set again after it.
+proc repair_design_with_test_mode {args} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+  }
+  repair_design {*}$args
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports test_mode]
+  }
+  set_mode func
+}
+
 proc clock_pin_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} { return "" }
