@@ -63,6 +63,7 @@
       "+test=apb +seed=5",
       "+test=frames +seed=6",
       "+test=edges +seed=7",
+      "+test=clip +seed=10",
       "+test=idle",
       "+test=quarter +seed=9",
       "+test=registers"

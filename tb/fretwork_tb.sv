@@ -1612,6 +1612,134 @@ module fretwork_tb;
     check_quiet_status();
   endtask
 
+  // Largest unclipped result of a pen's burst, and whether any result clips, from a model of its own
+  function automatic int pen_widest(pen p, config_t set, output bit clipped);
+    fretwork_model model;
+    report_t       report;
+    bit            closed;
+    int            widest;
+    model = new();
+    model.load(set);
+    p.prepare();
+    closed = 1'b0;
+    for (int beat = 0; beat < burst_beats(set.window) && !closed; beat++)
+      closed = model.accept_beat(p.beat_data(beat, set.window, no_faults()), report);
+    clipped = model.saturated;
+    widest = 0;
+    for (int f = 0; f < 2; f++)
+      for (int line = 0; line < LINES; line++)
+        for (int h = 0; h < HALF_BITS; h++)
+          for (int part = 0; part < 2; part++) begin
+            int value;
+            value = model.image[f][line][h][part];
+            if (value < 0)
+              value = -value;
+            if (value > widest && value < 32768)
+              widest = value;
+          end
+    return widest;
+  endfunction
+
+  // Tip and ring on the same lines, on the line centres and without noise
+  function automatic pen centred_pen(config_t set, string name, int row, int column, real amplitude);
+    pen p;
+    p = new(name);
+    p.position[TIP_ROW] = 256 * row;
+    p.position[RING_ROW] = 256 * row;
+    p.position[TIP_COLUMN] = 256 * column;
+    p.position[RING_COLUMN] = 256 * column;
+    p.tip_amplitude = amplitude;
+    p.ring_amplitude = amplitude * 0.8;
+    p.width = 1.0;
+    p.tip_step = set.tip_tune;
+    p.ring_step = set.ring_tune;
+    p.tip_start = $urandom();
+    p.ring_start = $urandom();
+    p.pressure = 12'($urandom());
+    p.check = crc4(p.pressure);
+    p.noise = 0;
+    return p;
+  endfunction
+
+  // Results of the last burst on each rail, against what the burst was meant to drive
+  task automatic check_rails(string label, bit expect_clipped);
+    int top;
+    int bottom;
+    int widest;
+    top = 0;
+    bottom = 0;
+    widest = 0;
+    for (int f = 0; f < 2; f++)
+      for (int line = 0; line < LINES; line++)
+        for (int h = 0; h < HALF_BITS; h++)
+          for (int part = 0; part < 2; part++) begin
+            int value;
+            value = models[0].image[f][line][h][part];
+            if (value == 32767)
+              top++;
+            else if (value == -32768)
+              bottom++;
+            else if (value > widest)
+              widest = value;
+            else if (-value > widest)
+              widest = -value;
+          end
+    note($sformatf("%s: %0d results at +32767, %0d at -32768, widest other %0d, saturated %0d", label, top, bottom,
+                   widest, models[0].saturated));
+    if (expect_clipped && (top == 0 || bottom == 0 || !models[0].saturated))
+      fail($sformatf("%s did not clip at both rails", label));
+    if (!expect_clipped && (models[0].saturated || widest < 31000))
+      fail($sformatf("%s did not land just inside the rails", label));
+  endtask
+
+  task automatic test_clip();
+    config_t set;
+    pen p;
+    int rows [2] = '{29, 17};
+    int columns [2] = '{7, 34};
+    real amplitude;
+    int widest;
+    bit clipped;
+    rep_mode = READY_HIGH;
+    for (int shift = 0; shift < 2; shift++) begin
+      set = make_set(32'h1000_0000, 32'h0800_0000, 4, shift);
+      commit_set(set);
+
+      // Both rails
+      p = random_pen(set, "full scale", 1'b1);
+      p.tip_amplitude = 7000.0;
+      p.ring_amplitude = 5000.0;
+      p.noise = 0;
+      send_burst(p, 4, no_faults(), 0, 1, plain_intent($sformatf("both rails at shift %0d", shift)));
+      check_rails($sformatf("full scale at shift %0d", shift), 1'b1);
+
+      // Just inside the rails, scaled from a faint pen of the same shape
+      p = centred_pen(set, "inside", rows[shift], columns[shift], 20.0);
+      amplitude = 20.0;
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        widest = pen_widest(p, set, clipped);
+        if (!clipped && widest >= 32000)
+          break;
+        amplitude = clipped ? amplitude * 0.995 : amplitude * 32500.0 / real'(widest);
+        p.tip_amplitude = amplitude;
+        p.ring_amplitude = amplitude * 0.8;
+      end
+      send_burst(p, 4, no_faults(), 0, 1, ideal_intent(p, 0, 1'b1, 4'b0000));
+      check_rails($sformatf("amplitude %0.1f at shift %0d", amplitude, shift), 1'b0);
+
+      // Peak amplitudes rise in 8% steps through the clip level. The steps are finer than the band from
+      // 2^18 to 2^18 + 2^15, where a sum clips although its bits 17 to 15 agree with its sign, so a peak
+      // result lands in that band at some step.
+      for (int step = 0; step < 7; step++) begin
+        amplitude = 500.0 * $pow(1.08, real'(step));
+        p = centred_pen(set, "step", rows[shift], columns[shift], amplitude);
+        send_burst(p, 4, no_faults(), 0, 1, plain_intent($sformatf("amplitude %0.0f at shift %0d", amplitude, shift)));
+      end
+      wait_drained();
+    end
+    check_quiet_status();
+  endtask
+
   task automatic test_idle();
     config_t set;
     realtime start;
@@ -1817,6 +1945,7 @@ module fretwork_tb;
       "apb":      begin watchdog_cycles = 60000;  test_apb_reset();  end
       "frames":   begin watchdog_cycles = 60000;  run_shift = 12; test_malformed();  end
       "edges":    begin watchdog_cycles = 120000; test_edges();      end
+      "clip":     begin watchdog_cycles = 150000; test_clip();       end
       "idle":     begin watchdog_cycles = 30000;  test_idle();       end
       "quarter":  begin watchdog_cycles = 50000;  run_shift = 14; test_quarter();    end
       "registers": begin watchdog_cycles = 30000; test_registers();  end
