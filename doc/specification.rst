@@ -425,6 +425,9 @@ south, flush with the north edge of the core:
   fits under its own SRAM at the guide density (at 60 um it did not, and ran out into the strip);
 - an 87.04 um channel between the columns and a 40 um corridor along each outer SRAM edge, without
   placement rows from 70 um below the SRAM block to the north edge;
+- corridor edges that face the row channels moved past any TopMetal1 strap within one router tile,
+  so that no rail via stack stands in a channel's mouth (corridors from 248.00 to 294.74 um, 1,065.74
+  to 1,169.74 um and 1,940.74 to 1,984.00 um);
 - halos of 8 um on the pin side and 4 um on top, kept free of cells.
 
 The columns' outer edges lie on the global router's 7.2 um tiles, which start at the die's origin,
