@@ -541,3 +541,30 @@ scan inputs and outputs (``shift``)         10 ns outside, of a 40 ns period, fr
 ==========================================  ===================================================
 
 Every outside minimum is 0 ns, so an input may change at the mean clock arrival.
+
+Verification
+------------
+
+The testbench compares every bit of every report with the reference model. The rounding and the clip
+depend on SHIFT (0 to 16 at the interface), so the table gives the values that each run drives.
+
+=========  ==============
+run        SHIFT
+=========  ==============
+workload   6
+stalls     9
+commit     5, 6, 7, 16
+reset      5, 6, 7, 8
+apb        6
+frames     12
+edges      6
+clip       0, 1
+idle       6 (no burst)
+quarter    14
+registers  0, 6
+=========  ==============
+
+Most runs scale their pens to the active shift and keep every result inside the rails. Results clip
+in the ``pair`` and ``plateau`` pens of ``edges`` and throughout ``clip``, which drives both rails,
+results just inside them, and peak amplitudes stepped through the clip level. No run drives SHIFT 2,
+3, 4, 10, 11, 13 or 15.
