@@ -554,7 +554,7 @@ run        SHIFT
 workload   6
 stalls     9
 commit     5, 6, 7, 16
-reset      5, 6, 7, 8
+reset      4, 5, 6, 7, 8
 apb        6
 frames     12
 edges      6
@@ -565,6 +565,6 @@ registers  0, 6
 =========  ==============
 
 Most runs scale their pens to the active shift and keep every result inside the rails. Results clip
-in the ``pair`` and ``plateau`` pens of ``edges`` and throughout ``clip``, which drives both rails,
-results just inside them, and peak amplitudes stepped through the clip level. No run drives SHIFT 2,
-3, 4, 10, 11, 13 or 15.
+in the ``pair`` and ``plateau`` pens of ``edges``, in the ring tone of the bursts that ``reset`` cuts
+and sends at SHIFT 4, and throughout ``clip``, which drives both rails, results just inside them, and
+peak amplitudes stepped through the clip level. No run drives SHIFT 2, 3, 10, 11, 13 or 15.

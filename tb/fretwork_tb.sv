@@ -1314,6 +1314,7 @@ module fretwork_tb;
 
     cut_status_reads(reset_set);
     cut_commits();
+    cut_ring_bursts();
   endtask
 
   // A core reset lands at a different clk edge of each STATUS read, from its setup phase to past its end.
@@ -1411,6 +1412,42 @@ module fretwork_tb;
       send_burst(random_pen(next_set, "reset"), 4, no_faults(), 0, 1,
                  plain_intent($sformatf("commit cut at clk edge %0d", offsets[n])));
       wait_drained();
+    end
+    check_quiet_status();
+  endtask
+
+  // Core resets cut bursts at beats where the ring phase is well away from zero, and the next burst must
+  // start both references from phase 0 again. The ring tone clips at its peak, because a turned reference
+  // then changes the ring magnitudes and not only the phase of the ring image.
+  task automatic cut_ring_bursts();
+    config_t set;
+    pen loud;
+    int beats [3] = '{1000, 1002, 1005};
+    set = make_set(32'h1000_0000, 32'h0B00_0000, 4, 4);
+    commit_set(set);
+    foreach (beats[n]) begin
+      loud = random_pen(set, "ring");
+      loud.tip_amplitude = 1000.0;
+      loud.ring_amplitude = 1500.0;
+      queue_burst(loud, 4, no_faults(), 0, 1, plain_intent("burst cut with a clipping ring tone"));
+      wait_open_beat(beats[n]);
+      core_reset(40.0);
+      wait_core_reset_seen();
+      wait_pending_clear();
+      wait_ready(1000);
+      foreach (models[i])
+        models[i].load(committed);
+      apb_check(EVENTS_ADDRESS, 32'h1);
+      apb_write(EVENTS_ADDRESS, 32'h1);
+      wait_front_end();
+
+      // Burst after the cut
+      loud = random_pen(set, "ring");
+      loud.tip_amplitude = 1000.0;
+      loud.ring_amplitude = 1500.0;
+      send_burst(loud, 4, no_faults(), 0, 1, plain_intent($sformatf("burst after a cut at beat %0d", beats[n])));
+      wait_drained();
+      check_rails($sformatf("burst after the cut at beat %0d", beats[n]), 1'b1);
     end
     check_quiet_status();
   endtask
