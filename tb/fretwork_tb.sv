@@ -1314,6 +1314,7 @@ module fretwork_tb;
 
     cut_status_reads(reset_set);
     cut_commits();
+    watch_cut_commits();
     cut_ring_bursts();
   endtask
 
@@ -1412,6 +1413,105 @@ module fretwork_tb;
       send_burst(random_pen(next_set, "reset"), 4, no_faults(), 0, 1,
                  plain_intent($sformatf("commit cut at clk edge %0d", offsets[n])));
       wait_drained();
+    end
+    check_quiet_status();
+  endtask
+
+  // Writes COMMIT and then reads it back to back, one read every two pclk cycles, until PENDING has read 0
+  // a number of times. A read is decided at its setup edge, so a read that gives PENDING = 0 must find the
+  // copy done and no commit applied, with fe_ready high, and PENDING must not read 1 after a 0. Both checks
+  // start five pclk edges after the core reset falls, because the APB side sees the reset through a reset
+  // synchronizer and a two-flop synchronizer and only then raises its own reload.
+  task automatic commit_and_watch(int zeros_wanted, bit late_start);
+    realtime write_time;
+    realtime setup_time;
+    int      previous;
+    int      reads;
+    int      zeros;
+    bit      ready_at_setup;
+    next_pclk();
+    write_time = $realtime;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = COMMIT_ADDRESS;
+    pwdata = 32'h1;
+    @(posedge pclk);
+    #5.0;
+    penable = 1'b1;
+    previous = apb_completed;
+    @(posedge pclk);
+    #5.0;
+    if (apb_completed == previous || apb_error)
+      fail("COMMIT write before a core reset did not complete without an error");
+    pwrite = 1'b0;
+    pwdata = 32'h0;
+    if (late_start) begin
+      psel = 1'b0;
+      penable = 1'b0;
+      next_pclk();
+      psel = 1'b1;
+    end
+
+    reads = 0;
+    zeros = 0;
+    while (zeros < zeros_wanted && reads < 1000) begin
+      penable = 1'b0;
+      @(posedge pclk);
+      setup_time = $realtime;
+      ready_at_setup = (fe_ready === 1'b1);
+      #5.0;
+      penable = 1'b1;
+      previous = apb_completed;
+      @(posedge pclk);
+      #5.0;
+      reads++;
+      if (apb_completed == previous || apb_error) begin
+        fail("COMMIT read after a cut commit did not complete at once");
+        break;
+      end
+      if (core_reset_time < write_time || setup_time < core_reset_time + 100.0 || rst_n !== 1'b1)
+        continue;
+      if (apb_read_data[0] === 1'b0) begin
+        zeros++;
+        if (!ready_at_setup)
+          fail($sformatf("PENDING read 0 at %t while fe_ready was low", setup_time));
+      end else if (zeros > 0) begin
+        fail($sformatf("PENDING read 1 at %t after it had read 0", setup_time));
+        break;
+      end
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    if (zeros == 0)
+      fail("COMMIT.PENDING never read 0 after a cut commit");
+  endtask
+
+  // A core reset, short or long, lands at each of the first twelve clk edges after a commit write. While
+  // the request is still up, the core copies the set after the reset and the APB side then commits it once
+  // more. Every other cut starts its reads one pclk cycle later, so that the reads see both phases.
+  task automatic watch_cut_commits();
+    realtime widths [2] = '{3.0, 60.0};
+    config_t next_set;
+    for (int n = 0; n < 48; n++) begin
+      next_set = make_set(32'h1000_0000 + 32'h0010_0000 * (n % 8), 32'h0800_0000, 4, run_shift);
+      write_set(next_set);
+      commit_busy = 1'b1;
+      fork
+        commit_and_watch(12, n % 2);
+        begin
+          wait (psel === 1'b1);
+          repeat (1 + n / 4) @(posedge clk);
+          core_reset(widths[(n / 2) % 2]);
+        end
+      join
+      committed = shadow;
+      commit_busy = 1'b0;
+      foreach (models[i])
+        models[i].load(committed);
+      apb_check(COMMIT_ADDRESS, 32'h2);
+      apb_check(EVENTS_ADDRESS, 32'h1);
+      apb_write(EVENTS_ADDRESS, 32'h1);
     end
     check_quiet_status();
   endtask
