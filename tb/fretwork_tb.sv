@@ -1315,6 +1315,7 @@ module fretwork_tb;
     cut_status_reads(reset_set);
     cut_commits();
     watch_cut_commits();
+    reset_after_copy();
     cut_ring_bursts();
   endtask
 
@@ -1422,14 +1423,15 @@ module fretwork_tb;
   // copy done and no commit applied, with fe_ready high, and PENDING must not read 1 after a 0. Both checks
   // start five pclk edges after the core reset falls, because the APB side sees the reset through a reset
   // synchronizer and a two-flop synchronizer and only then raises its own reload.
-  task automatic commit_and_watch(int zeros_wanted, bit late_start);
+  task automatic commit_and_watch(int zeros_wanted, bit late_start, int idle_cycles = 0);
     realtime write_time;
     realtime setup_time;
     int      previous;
     int      reads;
     int      zeros;
     bit      ready_at_setup;
-    next_pclk();
+    repeat (idle_cycles + 1)
+      next_pclk();
     write_time = $realtime;
     psel = 1'b1;
     penable = 1'b0;
@@ -1503,6 +1505,35 @@ module fretwork_tb;
           wait (psel === 1'b1);
           repeat (1 + n / 4) @(posedge clk);
           core_reset(widths[(n / 2) % 2]);
+        end
+      join
+      committed = shadow;
+      commit_busy = 1'b0;
+      foreach (models[i])
+        models[i].load(committed);
+      apb_check(COMMIT_ADDRESS, 32'h2);
+      apb_check(EVENTS_ADDRESS, 32'h1);
+      apb_write(EVENTS_ADDRESS, 32'h1);
+    end
+    check_quiet_status();
+  endtask
+
+  // A 3 ns core reset lands zero to three clk edges after fe_ready falls for the copy, so it can clear an
+  // acknowledge that a pclk edge has already caught. The write waits 0 to 9 pclk cycles first, which moves
+  // it through clk phases about 0.9 ns apart.
+  task automatic reset_after_copy();
+    config_t next_set;
+    for (int n = 0; n < 40; n++) begin
+      next_set = make_set(32'h1000_0000 + 32'h0010_0000 * (n % 8), 32'h0800_0000, 4, run_shift);
+      write_set(next_set);
+      commit_busy = 1'b1;
+      fork
+        commit_and_watch(12, 1'b0, n % 10);
+        begin
+          wait (psel === 1'b1);
+          @(negedge fe_ready);
+          repeat (n / 10) @(posedge clk);
+          core_reset(3.0);
         end
       join
       committed = shadow;
