@@ -6,8 +6,8 @@ set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # APB RESET
-# presetn is asynchronous and reaches the clears of the APB reset synchronizer and, through the test bypass, of the
-# APB registers, so only its wire delay is bounded.
+# presetn is asynchronous and reaches the clears of the APB reset synchronizers on pclk and on clk and, through the
+# test bypass, of the APB registers and the core half of the commit handshake, so only its wire delay is bounded.
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports presetn]
 # Release is retimed by the APB reset synchronizer, so the asynchronous reset has no hold requirement.
 set_false_path -hold -from [get_ports presetn]

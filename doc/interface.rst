@@ -282,7 +282,9 @@ Core reset (``rst_n`` alone):
   ``EVENTS.CORE_RESET``. If ``COMMIT.CLEAN`` is 1, it raises a commit by itself, so the last
   committed set is reloaded. Otherwise it sets ``EVENTS.RELOAD_NEEDED``, and the core stays
   without an active set until software commits. A commit that was pending at the reset stays
-  pending and is served after it. The automatic reload counts as a pending commit, so
+  pending and is served after it. A core reset leaves the commit handshake as it stands, so a copy
+  that the core made before the reset completes its commit, and the reload follows once that
+  handshake has closed. The automatic reload counts as a pending commit, so
   ``COMMIT.PENDING`` reads 1 and writes to the shadow set and to ``COMMIT`` end with ``pslverr``
   until it completes, which is after the core leaves reset.
 - While the APB side sees the core in reset, a read of ``STATUS`` ends at once with ``pslverr``.

@@ -110,6 +110,7 @@ module apb_regs #(
   logic [31:0] prdata_next;
 
   // clk side
+  logic        handshake_rst_n;
   logic        commit_request_seen;
   logic        commit_ack_q;
   logic        commit_copy;
@@ -424,9 +425,19 @@ module apb_regs #(
 
   // CORE SIDE
 
+  // The core half of the commit handshake is reset with the APB side, not with the core. A core reset that
+  // cleared the acknowledge after a pclk edge had caught it let the core copy a request that the APB side had
+  // already retired, and that copy's acknowledge then completed the automatic reload before its own copy.
+  reset_sync u_reset_sync_handshake (
+    .clk       (clk),
+    .arst_n    (presetn),
+    .test_mode (test_mode),
+    .rst_n     (handshake_rst_n)
+  );
+
   sync_2ff u_sync_commit_request (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (handshake_rst_n),
     .data_in  (commit_request_q),
     .data_out (commit_request_seen)
   );
@@ -450,8 +461,8 @@ module apb_regs #(
   assign commit_request = commit_request_seen & !commit_ack_q;
   assign commit_copy    = commit_grant & commit_request;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       commit_ack_q <= 1'b0;
     end else if (commit_copy) begin
       commit_ack_q <= 1'b1;

@@ -64,9 +64,9 @@ reason = "the core reset is released through a reset synchronizer on clk, and se
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_regs.u_reset_sync_apb.stage1_q", "u_apb_regs.u_reset_sync_apb.stage2_q"]
+to = ["u_apb_regs.u_reset_sync_apb.stage1_q", "u_apb_regs.u_reset_sync_apb.stage2_q", "u_apb_regs.u_reset_sync_handshake.stage1_q", "u_apb_regs.u_reset_sync_handshake.stage2_q"]
 modes = ["func"]
-reason = "the APB reset is released through a reset synchronizer on pclk"
+reason = "the APB reset is released through a reset synchronizer on pclk, and through one on clk for the core half of the commit handshake"
 
 [[crossing]]
 scheme = "other"
