@@ -65,7 +65,7 @@ VIEW_MODELS := $(addprefix $(VIEWS)/,fretwork_slow.lib fretwork_typ.lib fretwork
 VIEW_ARRIVALS := $(VIEW_MODELS:.lib=_arrival.txt)
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_ARRIVALS) $(addprefix $(VIEWS)/,fretwork.lef fretwork.gds fretwork.def fretwork.v \
   fretwork_power.v fretwork.spef)
-views: $(VIEW_FILES) $(VIEW_CONSTRAINTS)
+views: $(VIEW_FILES) $(VIEW_CONSTRAINTS) $(VIEWS)/netlists.sha256
 
 # The hand-off constraints are written in a router session that loads both modes, with every port option that the
 # sign-off SDC procedures return at ideal clocks written out, so that they load where those are not installed.
@@ -83,7 +83,7 @@ $(VIEW_MODELS): $(FLOW_DIR)/15_fill.odb $(FLOW_DIR)/final.spef $(MODEL_CONSTRAIN
 $(VIEW_ARRIVALS): %_arrival.txt: %.lib
 	test -f $@
 $(VIEWS)/fretwork.lef: $(VIEWS)/fretwork_typ.lib
-	test -f $@
+	sed -i '1s|^# generated-by: .*$$|# Abstract written by make views from the routed layout|' $@
 $(VIEWS)/fretwork.gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 $(VIEWS)/fretwork.def: $(FLOW_DIR)/final.def
@@ -94,6 +94,19 @@ $(VIEWS)/fretwork_power.v: $(FLOW_DIR)/final_power.v
 	cp $< $@
 $(VIEWS)/fretwork.spef: $(FLOW_DIR)/final.spef
 	cp $< $@
+$(VIEWS)/netlists.sha256: $(VIEWS)/fretwork.v $(VIEWS)/fretwork_power.v
+	cd $(VIEWS) && sha256sum fretwork.v fretwork_power.v > netlists.sha256
+
+# COMMITTED VIEWS
+# The release's text views are kept in views/, and the sign-off compares each with the one built from the layout
+# in the same run. The netlists are kept out of the repository, so only their checksums are there.
+.PHONY: views-commit
+views-commit: views power-targets
+	rm -rf views/constraints views/power
+	mkdir -p views/constraints views/power
+	cp $(VIEW_MODELS) $(VIEW_ARRIVALS) $(VIEWS)/fretwork.lef $(VIEWS)/netlists.sha256 views/
+	cp $(VIEW_CONSTRAINTS) views/constraints/
+	cp $(POWER_DIR)/summary.txt $(POWER_RUNS:%=$(POWER_DIR)/%.power.txt) views/power/
 
 # READ-BACK OF THE VIEWS
 # Each view is read once by an open tool that a chip team would use for it: the abstract and the slow model of each
@@ -337,12 +350,12 @@ drc-extra: $(FLOW_DIR)/final.gds
 
 # FULL SIGN-OFF
 # The project's own checks of what the sign-off command does not measure, each with its bad input, then the
-# command on the routed layout.
+# command on the routed layout, which compares the committed views with the ones built here.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, and --release for the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-signoff: final signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
+signoff: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork

@@ -98,3 +98,33 @@ to_ns = "power_to_ns"
 # out above 10,000 cells too.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed text views of the release against the ones that make signoff builds from the same layout.
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*_arrival.txt"
+built = "build/views/*_arrival.txt"
+
+[[rebuilt]]
+committed = "views/fretwork.lef"
+built = "build/views/fretwork.lef"
+
+[[rebuilt]]
+committed = "views/netlists.sha256"
+built = "build/views/netlists.sha256"
+
+[[rebuilt]]
+committed = "views/constraints/*.sdc"
+built = "build/views/constraints/*.sdc"
+
+[[rebuilt]]
+committed = "views/power/*.power.txt"
+built = "build/checks/power/*.power.txt"
+
+[[rebuilt]]
+committed = "views/power/summary.txt"
+built = "build/checks/power/summary.txt"
