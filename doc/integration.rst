@@ -8,7 +8,9 @@ Views
 -----
 
 ``make views`` writes the hand-off set into ``build/views`` from the routed layout, and ``make
-views-check`` reads it back.
+views-check`` reads it back. The text views of the release (LEF, Liberty, arrivals, SDC and the
+power results) are also kept in ``views/`` in the repository, with checksums of the two netlists,
+and the sign-off compares them with the views that it builds (see ``views/README.rst``).
 
 =====================  ===========================  ============================================================
 view                   file                         rests on
@@ -56,9 +58,11 @@ What the timing models hold:
   ``scan_out`` clock-to-output arcs, so the chip can time its scan ports through the block by
   loading them in place of the functional models in its shift mode. There is no typical shift
   model.
-- ``test_mode`` and ``scan_en`` have no arcs in any model, because both modes hold them by case
-  analysis. The switch of ``scan_en`` between shift and capture is not timed by the block, so the
-  chip must time it flat with the netlist and the SPEF if its test needs it.
+- The shift models give ``scan_en`` setup and hold arcs to ``clk`` and to ``pclk``, each for the
+  scan flops of its own clock. The block times ``scan_en`` in shift mode against its budget (10 ns
+  outside, 0 ns minimum, from each clock's mean arrival), so the switch between shift and capture is
+  covered by the block and by the models. ``test_mode`` has no arcs, because both modes hold it by
+  case analysis, and the functional models give ``scan_en`` none either.
 - ``rst_n`` has setup arcs to ``clk`` and ``pclk``, and ``presetn`` to ``pclk``. They stand for
   the wire bound of one ``clk`` period in the constraints.
 - Each clock pin carries the earliest and latest clock tree delay to the registers, which the chip
@@ -262,14 +266,19 @@ chain  clock  flops  ``scan_in`` y    ``scan_out`` y
 7      pclk   135    1,260.4          1,266.3
 =====  =====  =====  ===============  ================
 
-In shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz (40 ns). ``test_mode``
-opens every clock gate and takes both resets past their synchronizers, so ``rst_n`` and
-``presetn`` reach the flops directly and must be held high while shifting. The scan ports have
-10 ns outside both ways, counted from the mean arrival of the chain's own clock. In functional mode
-``scan_in`` is unused and ``scan_out`` shows the last flop of each chain.
+In test, ``test_mode`` is high and both clocks run at 25 MHz (40 ns). ``scan_en`` high shifts the
+chains and low captures. ``test_mode`` opens every clock gate and takes both resets past their
+synchronizers, so ``rst_n`` and ``presetn`` reach the flops directly and must be held high while
+shifting. The scan ports and ``scan_en`` have 10 ns outside both ways, counted from the mean arrival
+of the chain's or the flop's own clock. In functional mode ``scan_in`` is unused and ``scan_out``
+shows the last flop of each chain.
 
-Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no constraints
-of its own, and no test patterns have been generated for the block. ``make scan-flush`` shifts a
+The shift constraints time shift and capture together, because ``scan_en`` is an input there. It
+reaches the scan flops through a buffer tree built at placement (port buffer, then four levels of
+``sg13g2_buf_8`` to ``sg13g2_buf_2`` at a fanout of 8), which later repairs only size and buffer at
+its leaves: 1,290 cells and 8 deep on the routed layout, with the hold buffers that the ``pclk``
+budget asks for at the ``clk`` flops. No test patterns have been generated for
+the block. ``make scan-flush`` shifts a
 pattern through all eight chains of the routed netlist in the simulator. The SRAMs are not on the
 chains. Their BIST ports are tied off inside the block, and their ``A_DLY`` pins are tied high.
 
