@@ -276,7 +276,7 @@ shows the last flop of each chain.
 The shift constraints time shift and capture together, because ``scan_en`` is an input there. It
 reaches the scan flops through a buffer tree built at placement (port buffer, then four levels of
 ``sg13g2_buf_8`` to ``sg13g2_buf_2`` at a fanout of 8), which later repairs only size and buffer at
-its leaves: 1,290 cells and 8 deep on the routed layout, with the hold buffers that the ``pclk``
+its leaves: 1,187 cells and 8 deep on the routed layout, with the hold buffers that the ``pclk``
 budget asks for at the ``clk`` flops. No test patterns have been generated for
 the block. ``make scan-flush`` shifts a
 pattern through all eight chains of the routed netlist in the simulator. The SRAMs are not on the

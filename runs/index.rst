@@ -38,6 +38,14 @@ outline-1.65         fill               +1.180      0      +0.269 / +0.086   0  
 closure-1.1          full sign-off      +1.184      0      +0.294 / +0.086   0         0      2.85, 58.6%
 release-1.1          release sign-off   +1.184      0      +0.294 / +0.086   0         0      2.85, 58.6%
 drc_extra-1.1        DRC, extra rules   --          --     --                --        0      2.85, 58.6%
+scan-en-1            fill               +1.171      0      +0.251 / +0.083   0         0      2.85
+scan-en-2 to -4      global route       --          --     --                1 or 2    n/a    2.85
+scan-en-5            fill               +0.805      0      +0.255 / +0.092   0         0      2.85, 58.7%
+signoff-se1          full sign-off      +0.825      0      -- / +0.091       0         0      2.85, 58.7%
+scan-en-6            fill               +0.782      0      +0.268 / +0.092   1 (res.)  0      2.85, 58.8%
+signoff-se2          full sign-off      +0.804      0      -- / +0.091       1 (res.)  0      2.85, 58.8%
+scan-en-7            fill               +0.787      0      +0.263 / +0.091   1 (res.)  0      2.85, 58.8%
+handshake-fix        fill               +1.002      0      +0.147 / +0.072   0         0      2.85, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -57,3 +65,7 @@ Records:
 - ``outline-1.1.rst``: the outline of release 1.1 and its global-routing runs (outline-1.6, outline-1.65)
 - ``integration-1.1.rst``: timing models and density of the release 1.1 layout for the integration notes
 - ``release-1.1.rst``: clean-checkout sign-off, release run, extra DRC rules and views of release 1.1
+- ``scan-enable.rst``: ``scan_en`` timed in the shift mode, the scan enable tree, the row-channel mouths
+  and the ``test_mode`` slew (runs scan-en-1 to -7, signoff-se1 and -se2)
+- ``bench-1.1.rst``: bench runs for the surviving mutants and the commit handshake fault they found
+  (run handshake-fix)

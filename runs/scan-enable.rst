@@ -9,7 +9,8 @@ constant, since the tester holds it through shift and capture. The capture paths
 repair sees the tree's leaves.
 
 A first version kept the ``clk`` budget off the ``pclk`` flops and the reverse, with two false paths
-through the port. The sign-off's constraint check failed them as crossings without a bound::
+through the port. The sign-off's constraint check (run ``signoff-se1``, on scan-en-5) failed them as
+crossings without a bound::
 
     FAIL  constrained  18 of 19 items passed
             fail crossings/shift: clk to pclk: no bound on the paths to u_apb_regs/clean_q$_DFFE_PP0P_/SCE,
@@ -30,20 +31,26 @@ The tree is built at placement (``flow/8_repair.tcl``): the port buffer, then fo
 of 8, 886 cells in all. On the release 1.1 layout it had become 1,145 cells and 16 levels of
 ``sg13g2_buf_1`` and inverter pairs by the end. The setup repair after the clock tree sizes every
 cell where paths meet for area, and it rebuilt this tree as well, because nothing on it was near a
-limit. Its 114 inner nets are now kept as built (``set_dont_touch`` on the nets only), so later
+limit. With ``scan_en`` timed the tree was still rebuilt (run scan-en-1, 21 levels), though it met
+its timing. Its 114 inner nets are now kept as built (``set_dont_touch`` on the nets only), so later
 repairs can still size its buffers and buffer its leaf nets.
 
-The first global route failed on two runs in a row:
+The runs, each from placement on:
 
-==============================================  =====================  ==============================
-run                                             scan enable tree       first global route
-==============================================  =====================  ==============================
-scan_en timed, tree left to the repair          1,145 cells, 21 deep   2 tracks over, 2 edges
-inner nets kept                                 964 cells, 7 deep      1 track over at (280.8, 806.4)
-the router's rounds given, early end off        as above               1 track over after 17 rounds
-corridor edges past the nearest strap           1,091 cells, 7 deep    no overflow
-both budgets at every flop                      1,290 cells, 8 deep    1 track over at (1080.0, 604.8)
-==============================================  =====================  ==============================
+========================================================  =====================  ==============================
+run                                                       scan enable tree       first global route
+========================================================  =====================  ==============================
+scan-en-1: both budgets at every flop, tree left alone    1,145 cells, 21 deep   no overflow
+scan-en-2: each budget at its own flops, tree kept        967 cells, 7 deep      2 tracks over, 2 edges
+scan-en-3: only the tree's inner nets kept                964 cells, 7 deep      1 track over at (280.8, 806.4)
+scan-en-4: the router's rounds given, early end off       as above               1 track over after 17 rounds
+scan-en-5: corridor edges past the nearest strap          1,091 cells, 7 deep    no overflow
+scan-en-6: both budgets at every flop again               1,290 cells, 8 deep    1 track over at (1080.0, 604.8)
+scan-en-7: repairs see the ``test_mode`` tree             1,289 cells, 8 deep    1 track over, as scan-en-6
+========================================================  =====================  ==============================
+
+Keeping the buffers as well as the inner nets (scan-en-2) held the leaves at their placement sizes,
+which the repairs could not then adjust, so only the nets are kept from scan-en-3 on.
 
 The edge that overflowed first lies at the west mouth of the row channel between T0 and T1, between
 the west corridor and the channel's first tile (capacity 25, usage 26). The TopMetal1 strap at x
@@ -59,13 +66,13 @@ The last run, with the hold buffers of the second budget, ended one track over a
 central channel (capacity 17, usage 18), again with free tracks on every edge. The over-count is
 against the layer adjustments, the reserve that global routing holds back for the detailed router
 (65% of Metal2, 50% of Metal3, 15% elsewhere). The stage now stops on any edge short of real tracks
-or on more than 4 tracks taken from the reserve, and reports how far in it went. This layout takes
-1 track, and detailed routing ends with 0 violations.
+or on more than 4 tracks taken from the reserve, and reports how far in it went. Scan-en-6 and -7
+take 1 track, and detailed routing ends with 0 violations on both.
 
 Slew of the test_mode tree
 --------------------------
 
-A trial sign-off of that layout (run ``signoff-se2``) failed one check::
+A trial sign-off of that layout (run ``signoff-se2``, on scan-en-6) failed one check::
 
     FAIL  electrical   17 of 19 items passed
             fail slew/func/slow_1p08V_125C: 7 pins over; worst rebuffer1436/A 2.521 ns (at most 2.507),
@@ -76,7 +83,7 @@ flow's timer gave that tree no slew, its repairs passed it by, and the area sizi
 tree had shrunk it to ``sg13g2_buf_1`` and ``sg13g2_inv_1`` from the port buffer down. Release 1.1
 passed the same check by a small margin. The repairs at the clock tree, global route and detailed
 route now run with ``test_mode`` free and set its case analysis again after, and the electrical
-check passes on the next layout.
+check passes on the next layout (scan-en-7).
 
 Flow figures
 ------------
