@@ -8,16 +8,16 @@ fretwork,bench_quarter_from_ns,875
 fretwork,bench_quarter_to_ns,298140
 fretwork,bench_samples_per_kcycle,3000
 fretwork,bench_solver_latency_cycles,686
-fretwork,cell_area_um2,770688
+fretwork,cell_area_um2,769810
 fretwork,core_area_um2,2.85335e+06
 fretwork,die_area_um2,3.06602e+06
-fretwork,excepted_endpoints,12594
-fretwork,exceptions,18
-fretwork,hold_slack_ns,0.085653
+fretwork,excepted_endpoints,12604
+fretwork,exceptions,17
+fretwork,hold_slack_ns,0.073237
 fretwork,max_delays_ns,8.695
 fretwork,period_ns,8.695
-fretwork,power_mw,27.0148
-fretwork,setup_slack_ns,1.18442
-fretwork,synth_cells,37569
-fretwork,timed_endpoints,38411
-fretwork,wire_length_um,2.74919e+06
+fretwork,power_mw,27.1062
+fretwork,setup_slack_ns,0.984492
+fretwork,synth_cells,37479
+fretwork,timed_endpoints,44602
+fretwork,wire_length_um,2.80368e+06
