@@ -71,8 +71,8 @@ What the timing models hold:
 ======  ===================  ===================  ===================
 clock   slow                 typical              fast
 ======  ===================  ===================  ===================
-clk     1.198 to 1.980 ns    0.765 to 1.275 ns    0.519 to 0.872 ns
-pclk    0.753 to 0.823 ns    0.496 to 0.539 ns    0.340 to 0.374 ns
+clk     1.436 to 2.230 ns    0.915 to 1.444 ns    0.618 to 0.978 ns
+pclk    0.818 to 0.935 ns    0.541 to 0.609 ns    0.368 to 0.419 ns
 ======  ===================  ===================  ===================
 
 These are read from the models of the routed layout of release 1.1 at 0.15 ns input slew, and the
@@ -129,11 +129,11 @@ The die of release 1.1 is 2,229.12 by 1,375.44 um with its origin at zero, and t
 pins                        edge   layer   position (um)
 ==========================  =====  ======  =====================================
 ``clk``, ``rst_n``          south  Metal2  x 1,114.6 and 1,120.8
-``fe_*``                    south  Metal2  x 965 to 1,264
-``rep_*``                   north  Metal2  x 1,999 to 2,172, east of the SRAMs
-APB, ``pclk``, ``presetn``  north  Metal2  x 11 to 246, west of the SRAMs
+``fe_*``                    south  Metal2  x 965 to 1,254
+``rep_*``                   north  Metal2  x 2,023 to 2,162, east of the SRAMs
+APB, ``pclk``, ``presetn``  north  Metal2  x 11 to 248, west of the SRAMs
 ``scan_in``, ``scan_out``   west   Metal3  y 110 to 1,266 (see *Test*)
-``test_mode``               west   Metal3  y 561.1
+``test_mode``               west   Metal3  y 553.6
 ``scan_en``                 west   Metal3  y 1.7
 ==========================  =====  ======  =====================================
 
@@ -155,8 +155,8 @@ points. We assumed that the chip runs TopMetal2 straps east and west over the bl
 200 um for each net, VDD and VSS 100 um apart, and that each crossing with a TopMetal1 strap of the
 same net is a via stack. ``scripts/feed_points.py`` turns that assumption into the feed points that
 the sign-off reads (``signoff/feed_points.toml``). The limit is shared with the chip level, whose
-own drop adds to ours. On the layout of release 1.1 the sign-off (run ``closure-1.1``)
-gives a worst drop of 0.079% (0.86 mV, VSS) and 0.068% (0.73 mV, VDD) at the assumed 200 um pitch.
+own drop adds to ours. On the layout of release 1.1 the sign-off (run ``closure-1.1b``)
+gives a worst drop of 0.101% (1.09 mV, VDD) and 0.078% (0.84 mV, VSS) at the assumed 200 um pitch.
 
 A coarser chip grid feeds each TopMetal1 strap at fewer points, so the current runs further along
 the straps. We ran the sign-off's drop check alone with other pitches of the assumed TopMetal2
@@ -186,17 +186,17 @@ extracted wires and propagated clocks, each run in its own window of the testben
 run             window (ns)    cells (mW)  SRAMs      of full     flops behind gates
                                            (mW)       load
 ==============  =============  ==========  =========  ==========  ==================
-full load       875-167631     19.349      3.054      100%        99.6%
-pen absent      1311-175231    0.793       0.016      4.1%        99.6%
-quarter rate    875-298140     6.233       0.287      32.2%       99.6%
+full load       875-167631     19.431      3.056      100%        99.6%
+pen absent      1311-175231    0.843       0.016      4.3%        99.6%
+quarter rate    875-298140     6.273       0.287      32.3%       99.6%
 ==============  =============  ==========  =========  ==========  ==================
 
-The ratios divide the cells' power, as the power targets do. At full load the cells' 19.349 mW are
-4.651 mW of clock tree and gates, 8.494 mW of registers and 6.205 mW of other logic, and 0.044 mW
+The ratios divide the cells' power, as the power targets do. At full load the cells' 19.431 mW are
+4.739 mW of clock tree and gates, 8.486 mW of registers and 6.206 mW of other logic, and 0.044 mW
 of it is leakage. With the pen absent all 224 clock gates stay shut, and only the clock trunk and
 the SRAM clock branch toggle.
 
-The sign-off command (run ``closure-1.1``) gives 27.01 mW for full load on this layout, 3.06 mW
+The sign-off command (run ``closure-1.1b``) gives 27.11 mW for full load on this layout, 3.06 mW
 of it in the SRAMs. Its figure is higher because its engine counts the flops' default internal-power table
 on top of their state-dependent ones, and because it extracts the slow corner at max RC. On the
 layout where we traced it (run record *power-basis*), these added about 4.6 mW and 0.3 mW. The
@@ -240,7 +240,7 @@ The read-back holds the models to these budgets, counting from the mean clock ar
 Arcs are read at 0.15 ns input slew and at the constraints' output loads (20 fF, 10 fF on
 ``fe_ready``). A chip load below these makes the outputs faster and leaves less hold margin. On the
 layout of release 1.1, with the earliest tree delay in place of the mean, the hold of ``fe_valid``
-would miss by 0.102 ns at the fast corner, although it holds by 0.205 ns from the mean.
+would miss by 0.107 ns at the fast corner, although it holds by 0.206 ns from the mean.
 
 Test
 ----
@@ -250,18 +250,18 @@ the ``pclk`` flops, so no chain mixes clocks. The stitch orders each chain by pl
 ``clk`` flops are cut into seven bands from south to north, and each band is walked as a snake.
 The chain ends are not all beside their pins on the west edge (chain 6 ends at the report queue in
 the north-east corner). No chain ends on a synchronizer stage. The flow writes the order of every
-chain to ``build/flow/reports/chains.txt``. The routed layout of release 1.1 has 6,178 flops on the
+chain to ``build/flow/reports/chains.txt``. The routed layout of release 1.1 has 6,180 flops on the
 chains below, with the pins' y positions from its DEF.
 
 =====  =====  =====  ===============  ================
 chain  clock  flops  ``scan_in`` y    ``scan_out`` y
 =====  =====  =====  ===============  ================
 0      clk    863    109.6            115.5
-1      clk    863    273.8            279.7
+1      clk    864    273.8            279.7
 2      clk    863    438.5            444.4
 3      clk    864    602.7            608.6
 4      clk    863    767.3            773.2
-5      clk    863    931.6            937.4
+5      clk    864    931.6            937.4
 6      clk    864    1,096.2          1,102.1
 7      pclk   135    1,260.4          1,266.3
 =====  =====  =====  ===============  ================
@@ -292,18 +292,19 @@ abstract blocks Metal1 to TopMetal1 over the whole die, fill that works from the
 the block bare, so it must be drawn against the merged GDS, with the block's shapes kept clear.
 
 We ran the kit's density rules on the GDS of the routed layout of release 1.1 (``run_drc.py
---density_only``, 9 minutes on three threads). Only minimums failed, as expected without fill:
+--density_only``, 10 minutes on three threads, ``runs/release-1.1.rst``). Only minimums failed, as
+expected without fill:
 
 ==========  ===========  ===========  ===============================
 layer       density      global min   800 um windows under 25%
 ==========  ===========  ===========  ===============================
-Activ       30.20%       35%          none
-GatPoly     21.13%       15%          no window rule
-Metal1      26.27%       35%          1 of 15
-Metal2      15.80%       35%          12 of 15
-Metal3      18.90%       35%          9 of 15
-Metal4      17.11%       35%          9 of 15
-Metal5      7.93%        35%          15 of 15
+Activ       30.15%       35%          none
+GatPoly     21.07%       15%          no window rule
+Metal1      26.25%       35%          1 of 15
+Metal2      15.85%       35%          12 of 15
+Metal3      18.95%       35%          9 of 15
+Metal4      17.21%       35%          8 of 15
+Metal5      8.05%        35%          15 of 15
 TopMetal1   16.17%       25%          no window rule
 TopMetal2   0%           25%          no window rule
 ==========  ===========  ===========  ===============================

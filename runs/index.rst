@@ -46,6 +46,8 @@ scan-en-6            fill               +0.782      0      +0.268 / +0.092   1 (
 signoff-se2          full sign-off      +0.804      0      -- / +0.091       1 (res.)  0      2.85, 58.8%
 scan-en-7            fill               +0.787      0      +0.263 / +0.091   1 (res.)  0      2.85, 58.8%
 handshake-fix        fill               +1.002      0      +0.147 / +0.072   0         0      2.85, 58.5%
+closure-1.1b         full sign-off      +0.984      0      +0.225 / +0.073   0         0      2.85, 58.5%
+release-1.1b         release sign-off   +0.984      0      +0.225 / +0.073   0         0      2.85, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -65,6 +67,7 @@ Records:
 - ``outline-1.1.rst``: the outline of release 1.1 and its global-routing runs (outline-1.6, outline-1.65)
 - ``integration-1.1.rst``: timing models and density of the release 1.1 layout for the integration notes
 - ``release-1.1.rst``: clean-checkout sign-off, release run, extra DRC rules and views of release 1.1
+  (runs closure-1.1, release-1.1, closure-1.1b, release-1.1b)
 - ``scan-enable.rst``: ``scan_en`` timed in the shift mode, the scan enable tree, the row-channel mouths
   and the ``test_mode`` slew (runs scan-en-1 to -7, signoff-se1 and -se2)
 - ``bench-1.1.rst``: bench runs for the surviving mutants and the commit handshake fault they found

@@ -1,5 +1,5 @@
 release-1.1: clean-checkout sign-off, release run, extra DRC rules and views
-===========================================================================
+============================================================================
 
 Run closure-1.1
 ---------------
@@ -98,3 +98,64 @@ attempt at commit 6fb173e stopped in the read-back: at the one-instance top the 
 found no pins and now stop the session, so the hand-off constraints did not load at the model. The
 bounds now stand aside where no register of the APB slave is loaded (commit 44c264e), and a netlist
 that lost its synchronizers still stops. Lines of that read-back are in ``runs/views.rst``.
+
+Runs closure-1.1b and release-1.1b
+----------------------------------
+
+After the bench runs for the survivors, the handshake fix, the timing of ``scan_en`` and the
+committed views (``bench-1.1.rst``, ``scan-enable.rst``), we cloned commit b8fd1cf into an empty
+folder in the same way and ran::
+
+   make THREADS=8 SIGNOFF_FLAGS=--record signoff
+
+The final DEF was byte for byte that of the layout run handshake-fix. ``make signoff`` now builds
+the views first. The own checks passed in the same build, each failing on its bad input: the bench
+from a random power-up state (all eleven runs), the scan flush (863 or 864 flops on chains 0 to 6,
+135 on chain 7), the reset check, the power targets with both clock-gate rules, the floorplan and
+scan targets, and the stop on a crossing bound that finds no pins.
+
+.. code-block:: text
+
+   PASS  pen absent: 0.843 mW is 4.3% of full load 19.431 mW (limit 15%)
+   PASS  quarter rate: 6.273 mW is 32.3% of full load 19.431 mW (limit 40%)
+   PASS  flops behind clock gates: 99.6% in every run (target 90%)
+   PASS  rebuilt      25 of 25 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 847 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fretwork: 30 passed; not applicable: frozen, levels, faults, record
+
+In the same build, ``make THREADS=8 SIGNOFF_FLAGS=--release signoff`` (run ``release-1.1b``) found
+the own checks up to date and compared the record:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fretwork: 31 passed; not applicable: frozen, levels, faults
+
+==========================================  ===================  ===================
+figure, sign-off, slow corner                release-1.1          release-1.1b
+==========================================  ===================  ===================
+setup slack, functional                     +1.184 ns            +0.984 ns
+hold slack, fast and slow                   +0.086 / +0.294 ns   +0.073 / +0.225 ns
+setup and hold slack, shift                 +4.422 / +0.086 ns   +2.672 / +0.073 ns
+clock skew, port skew                       0.203 / 0.102 ns     0.266 / 0.155 ns
+static drop, worst rail                     0.079%               0.101%
+power, workload                             27.01 mW             27.11 mW
+wire length                                 2.75 m               2.80 m
+coverage, lines and branches                99.79% / 98.84%      99.79% / 98.84%
+mutants, first and control draw             25 of 30, 17 of 20   27 of 30, 18 of 20
+verdict                                     SIGNOFF FAIL         SIGNOFF PASS
+==========================================  ===================  ===================
+
+The shift mode now times the capture cycles and ``scan_en`` as well, so its setup slack falls to a
+functional path at 40 ns. From the sign-off's own tables (``timing/shift/*/sta.tsv``), the paths
+from ``scan_en`` to the 6,180 scan enables have a worst setup slack of +24.364 ns at the slow corner
+and +27.788 ns at the fast one, and a worst hold slack of +0.663 ns and +0.195 ns, both at
+``u_solver/u_ring_columns/before_sum[7]``.
+
+``make views views-check test-views-check`` ran in the same build: both links, both budget checks,
+the GDS and the port checks passed, and all ten bad views were rejected, ``scan_enable_enlarged``
+among them. The kit's density rules ran on the same GDS (10 minutes on three threads). Only
+minimums failed: Activ 30.15% against 35%, Metal1 to Metal5 from 8.05% to 26.25% against 35%,
+TopMetal1 16.17% against 25%, and the 800 um windows of Metal1 to Metal5 in 1, 12, 9, 8 and 15 of 15.
+DRC_EXTRA
