@@ -113,7 +113,8 @@ detailed route violations           0                0
 
 The layouts between these two had a trunk of 64 cells where the tree builder makes about 32, with the
 registers' mean clock 0.42 ns later, less setup slack and 0.2 mW more with the pen absent. The final
-layout is back to 33. The worst hold is now at the SRAM inputs, where the clock leads.
+layout is back to 33. Its worst hold, +0.072 ns at the fast corner, is on a scan path into the FSK
+decoder, and the SRAM inputs hold by +0.089 ns.
 
 The shift models of that layout give ``scan_en`` a setup arc of 2.788 ns to ``clk`` and 2.468 ns to
 ``pclk`` at the slow corner, so the read-back needs 14.901 and 13.387 ns of the 39.74 ns allowed, and
