@@ -285,7 +285,9 @@ name, so ``make unit-count`` synthesizes the same RTL with the same script a sec
 module kept, and counts the cells under each instance path. The target repeats the flat synthesis in
 its own folder for comparison, and fails if the two totals differ by more than 5%. The table is from
 one run of the unit count, beside the plan's estimate for each unit. Its own flat run gave the same
-37,569 cells, 6,178 of them flops, in 606,363 um2.
+37,569 cells, 6,178 of them flops, in 606,363 um2. The handshake fix of commit 09c80bc added a
+reset synchronizer of two flops, and the flat synthesis of the released RTL has 37,479 cells, 6,180
+of them flops. The table is not repeated for it.
 
 ==========================  =======  =====  ===========  ======  ======  ==========
 unit                        planned  flops  clock gates   other   cells  area (um2)
