@@ -48,6 +48,7 @@ scan-en-7            fill               +0.787      0      +0.263 / +0.091   1 (
 handshake-fix        fill               +1.002      0      +0.147 / +0.072   0         0      2.85, 58.5%
 closure-1.1b         full sign-off      +0.984      0      +0.225 / +0.073   0         0      2.85, 58.5%
 release-1.1b         release sign-off   +0.984      0      +0.225 / +0.073   0         0      2.85, 58.5%
+drc_extra-1.1b       DRC, extra rules   --          --     --                --        0      2.85, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:

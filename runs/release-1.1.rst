@@ -158,4 +158,5 @@ the GDS and the port checks passed, and all ten bad views were rejected, ``scan_
 among them. The kit's density rules ran on the same GDS (10 minutes on three threads). Only
 minimums failed: Activ 30.15% against 35%, Metal1 to Metal5 from 8.05% to 26.25% against 35%,
 TopMetal1 16.17% against 25%, and the 800 um windows of Metal1 to Metal5 in 1, 12, 9, 8 and 15 of 15.
-DRC_EXTRA
+``make drc-extra`` ran the kit's extra DRC rules on the same GDS (run ``drc_extra-1.1b``, 1,969 s):
+``PASS  drc  3 of 3 items passed``, 862 rules and no marker.
