@@ -5,13 +5,12 @@ Release 1.1
 -----------
 
 Release 1.1 is the same block, with its RTL reworked for area and a smaller outline set from the
-new netlist by the same rule, 56% starting utilization. Nothing changes at the ports: every report
-bit, register and port timing is as in release 1.0, and the locked testbench passes unchanged. The
-layout is built from commit 6fb173e. The RTL was frozen at commit 5d1fb26.
+new netlist by the same rule, 56% starting utilization. Every report bit, register and port timing
+is as in release 1.0. The layout is built from commit b8fd1cf. The RTL was frozen at commit 5d1fb26
+and changed after that only to fix the commit handshake (commit 09c80bc).
 
-**Release 1.1 is not signed off.** The release run ended in SIGNOFF FAIL on the mutant bar alone
-(25 of 30 caught against 85%). Every other check of the release bars passed, and so did the
-project's own checks.
+Release 1.1 is signed off: its release run ``release-1.1b`` ended in SIGNOFF PASS, and the
+project's own checks passed in the same build.
 
 What changed
 ~~~~~~~~~~~~
@@ -35,21 +34,53 @@ What changed
 - Checks: the power check holds every clock gate still with the pen absent and requires each gate
   to shut at times at full load. The crossing bounds stop a session that finds no pins.
 
+Since the first release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run of 1.1 (``release-1.1``, commit 6fb173e) failed on the mutant bar alone, 25
+of 30 against 85%. Since then:
+
+- The testbench gained the run ``clip`` (SHIFT 0 and 1 with results at and near both rails) and
+  three parts of the run ``reset``: core resets inside bursts with a clipping ring tone, ``COMMIT``
+  read back to back through commits that core resets cut, and short core resets right after a
+  commit's copy. No existing check was removed or loosened.
+- The last of these found a fault: a core reset right after the core's copy could clear the
+  acknowledge after the APB side had caught it, so that the core copied the retired request again,
+  the automatic reload completed on that copy's acknowledge, and the core copied a third time after
+  ``PENDING`` had fallen. The core half of the commit handshake is now reset with the APB side, so a
+  core reset leaves it as it stands. The layout was rebuilt at the same outline.
+- ``scan_en`` is timed in the shift mode against the scan ports' budget (10 ns outside, from each
+  clock's mean arrival), so shift and capture are timed together, and the shift models carry its
+  setup and hold arcs. Its buffer tree is kept as built through the repairs: 1,187 cells, 8 deep.
+- The text views (LEF, Liberty of each corner and mode, SDC of both modes, power results, and
+  checksums of the netlists) are kept in ``views/``, and the sign-off compares them with the views
+  that it builds from the layout.
+- Layout: the corridors reach past the nearest TopMetal1 strap into the row channels' mouths, the
+  repairs see the slew of the ``test_mode`` tree, and global routing may take up to 4 tracks of
+  its reserve where every edge keeps free tracks (this layout takes none).
+
+Mutants of the release run: 27 of 30 in the first draw and 18 of 20 in the control draw. The
+survivors are 5 (a register without reset whose reset value is never read), 14 (an SRAM read enable
+stuck at 1, which only drives the written word out during writes), 27 (a bit of a value whose sign
+alone is compared), 103 (the FSK decoder's clock gate held open, power only, failed by the power
+check) and 104 (a redundant term of that gate's enable). The sign-off's proof left them undecided,
+so that they change nothing at the ports is our reasoning from the RTL.
+
 ==========================================  ==================  ==================
 figure                                      release 1.1         release 1.0
 ==========================================  ==================  ==================
-cells at synthesis                          37,569              46,785
-flops                                       6,178               7,595
+cells at synthesis                          37,479              46,785
+flops                                       6,180               7,595
 die                                         2,229 by 1,375 um   2,303 by 1,462 um
 die area                                    3,066,021 um2       3,367,920 um2
-setup slack, 115 MHz, slow corner           +1.184 ns           +1.048 ns
-hold slack, slow and fast corners           +0.294, +0.086 ns   +0.274, +0.088 ns
-scan shift at 25 MHz, setup and hold        +4.422, +0.086 ns   +4.239, +0.088 ns
-full-load cell power (project's figure)     19.35 mW            21.55 mW
-pen-absent and quarter-rate power           4.1% and 32.2%      4.4% and 31.0%
+setup slack, 115 MHz, slow corner           +0.984 ns           +1.048 ns
+hold slack, slow and fast corners           +0.225, +0.073 ns   +0.274, +0.088 ns
+scan shift and capture at 25 MHz            +2.672, +0.073 ns   +4.239, +0.088 ns
+full-load cell power (project's figure)     19.43 mW            21.55 mW
+pen-absent and quarter-rate power           4.3% and 32.3%      4.4% and 31.0%
 flops behind clock gates                    99.6%               99.7%
-static drop per rail                        0.079%              0.07%
-mutants caught, first and control draw      25 of 30, 17 of 20  27 of 30, 19 of 20
+static drop per rail                        0.101%              0.07%
+mutants caught, first and control draw      27 of 30, 18 of 20  27 of 30, 19 of 20
 ==========================================  ==================  ==================
 
 The die is 301,899 um2 (9.0%) smaller than release 1.0's.
@@ -57,26 +88,24 @@ The die is 301,899 um2 (9.0%) smaller than release 1.0's.
 Sign-off
 ~~~~~~~~
 
-We cloned commit 6fb173e into an empty folder and ran ``make signoff`` with
-``SIGNOFF_FLAGS=--record`` (run ``closure-1.1``). The flow rebuilt the netlist, the layout and the
-GDS, the project's own checks passed with their bad inputs, and the sign-off command ended in
-SIGNOFF OPEN, with the mutant bar as its one open item and every goal met. We then ran it in the
-same build with ``SIGNOFF_FLAGS=--release`` (run ``release-1.1``). It compared the record (24 of 24)
-and ended in SIGNOFF FAIL, because a release admits no open item. The kit's extra DRC rules ran on
-the same GDS with ``make drc-extra``. The views were built and read back on a build of commit
-44c264e with the same final DEF, byte for byte. The records are ``runs/release-1.1.rst`` and
-``runs/views.rst``.
+We cloned commit b8fd1cf into an empty folder and ran ``make signoff THREADS=8`` with
+``SIGNOFF_FLAGS=--record`` (run ``closure-1.1b``). The flow rebuilt the netlist, the layout, the GDS
+and the views, the project's own checks passed with their bad inputs, and the sign-off command
+ended in SIGNOFF PASS, with every goal met and the committed views equal to the built ones (25 of
+25). We then ran it in the same build with ``SIGNOFF_FLAGS=--release`` (run ``release-1.1b``): it
+compared the record and ended in SIGNOFF PASS. The kit's extra DRC rules, which a release of this
+size leaves out, ran on the same GDS with ``make drc-extra`` and found no marker, and ``make views
+views-check test-views-check`` passed in the same build. The records are ``runs/release-1.1.rst``,
+``runs/bench-1.1.rst`` and ``runs/scan-enable.rst``.
 
 Open
 ~~~~
 
-- The mutant bar: two survivors (the lane clip at SHIFT 0 or 1, and the ring phase register
-  without reset) are behaviour that the locked bench does not reach. They need bench runs when the
-  bench can change.
-- 37,569 cells against the plan's 32,000, for the reasons in the specification's *Planned size*.
+- 37,479 cells against the plan's 32,000, for the reasons in the specification's *Planned size*.
 - The block has no metal fill, so the kit's density minimums fail on it alone.
 - The typical and fast views, and the shift-mode views, are estimates on one set of extraction
   rules.
+- The netlists, GDS and SPEF are built by ``make views`` and not kept in the repository.
 
 Release 1.0
 -----------
