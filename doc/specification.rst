@@ -451,29 +451,29 @@ edge, and the slices' read words and line sums run to the solver, so much of eac
 takes the central channel. Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of
 Metal1, Metal4 and Metal5 as reserve for the detailed router and for later metal changes.
 
-The count below is ``make channel-count`` on the routed DEF of release 1.1: for the middle of each
-SRAM row, the nets that cross it in each passage, against the tracks that are free of supply shapes
-and the capacity left after the reserve. In the first layout of release 1.0 the channel was 50 um
-wide with rows in it, and its 142 crossing nets at SRAM row 0 against a capacity of 103 left global
-routing 1,664 tracks over.
+The count below is ``make channel-count`` on the routed DEF of release 1.1 as signed off: for the
+middle of each SRAM row, the nets that cross it in each passage, against the tracks that are free of
+supply shapes and the capacity left after the reserve. In the first layout of release 1.0 the
+channel was 50 um wide with rows in it, and its 142 crossing nets at SRAM row 0 against a capacity
+of 103 left global routing 1,664 tracks over.
 
 =================  ======  ======  ====  ========  ===========  ===========
 passage            layer   tracks  free  capacity  nets, row 0  nets, row 1
 =================  ======  ======  ====  ========  ===========  ===========
-central channel    Metal2  181     181   63        74           43
-central channel    Metal4  181     181   153       104          82
-west strip         Metal2  599     552   193       87           76
-west strip         Metal4  599     552   469       138          124
-east strip         Metal2  593     544   190       64           30
+central channel    Metal2  181     181   63        85           56
+central channel    Metal4  181     181   153       111          89
+west strip         Metal2  599     552   193       95           65
+west strip         Metal4  599     552   469       146          128
+east strip         Metal2  593     544   190       52           28
 east strip         Metal4  593     544   462       97           92
 =================  ======  ======  ====  ========  ===========  ===========
 
-The central channel carries 178 nets at row 0 against a capacity of 216 on the two layers, and it
+The central channel carries 196 nets at row 0 against a capacity of 216 on the two layers, and it
 has no rows, so it holds no via stacks. The stacks are cut to four cuts a level everywhere. The
 strips have room on the whole, and their tight spots are local: the mouths of the row channels,
 where a slice's spilled cells join it again. The rows removed for the corridors take about
-134,000 um2. Utilization counts cells and macros over the core, so it stays at 56% at the start
-and is 58.6% once routed.
+140,000 um2. Utilization counts cells and macros over the core, so it stays at 56% at the start
+and is 58.5% once routed.
 
 Placement guides, found from each unit's register names, seed global placement:
 
