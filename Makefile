@@ -23,6 +23,7 @@ MODEL_CONSTRAINTS := $(BUILD)/model_constraints
 include tools/tools.mk
 include mk/checks.mk
 include tools/checks.mk
+include mk/eco.mk
 
 # STAGES
 synth: $(NETLIST)
