@@ -51,9 +51,13 @@ $(FLOW_DIR)/11_clock_tree.odb: $(FLOW_DIR)/9_detail.odb flow/stage_report.tcl
 $(FLOW_DIR)/12_clock_repair.odb: $(FLOW_DIR)/11_clock_tree.odb flow/stage_report.tcl
 $(FLOW_DIR)/13_global_route.odb: $(FLOW_DIR)/12_clock_repair.odb flow/stage_report.tcl
 $(FLOW_DIR)/14_detail_route.odb: $(FLOW_DIR)/13_global_route.odb flow/stage_report.tcl
+ifeq ($(ECO_START),)
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/14_detail_route.odb flow/stage_report.tcl
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/15_fill.odb
 	test -f $@
+else
+include mk/eco_stage.mk
+endif
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream.py
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 
@@ -278,8 +282,10 @@ equivalence: $(BUILD)/equivalence/passed
 $(BUILD)/equivalence/passed: $(FLOW_DIR)/ci/checked
 
 # FLOORPLAN AND SCAN TARGETS
+ifeq ($(ECO_START),)
 check-floorplan: $(FLOW_DIR)/9_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --config flow/config.tcl --netlist $(NETLIST)
+endif
 
 # The checker must reject a layout with one SRAM turned, and the placed layout with a row in the central corridor.
 test-check-floorplan: $(BUILD)/corridor_row/rejected

@@ -102,3 +102,67 @@ to_ns = "power_to_ns"
 [decks]
 extra_rules = false
 
+
+# FROZEN LAYOUT
+# The ECO starts from the routed layout of release 1.1, which the same build makes from the committed sources.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The old check_ok cone, which the ECO sweeps once the two registers take the new one: 25 gates and one
+# repeater of release 1.1.
+except = [
+  "_35093_",
+  "_35094_",
+  "_35095_",
+  "_35096_",
+  "_35097_",
+  "_35098_",
+  "_35099_",
+  "_35100_",
+  "_35101_",
+  "_35102_",
+  "_35103_",
+  "_35104_",
+  "_35105_",
+  "_35106_",
+  "_35107_",
+  "_35108_",
+  "_35109_",
+  "_35110_",
+  "_35111_",
+  "_35112_",
+  "_35113_",
+  "_35114_",
+  "_35115_",
+  "_35116_",
+  "_35117_",
+  "_35118_"
+]
+reason = "release 1.2 changes only the check_ok cone into the report queue, as an ECO on the signed-off layout"
+
+# ECO TARGETS
+# Set from the plan of the change. The resynthesized cone of the two check_ok registers has 25 gates, which replace
+# the old cone of about the same size; the margin is for hold or slew buffers and antenna diodes on the touched
+# nets. No start cell may move or change size, since every unchanged cell is locked through legalization and held
+# through the repairs. The nets rerouted count the cone's new nets (25) and the old cone's removed ones (26), the
+# register outputs that feed either cone (about 20), and up to 20 neighbours that the detailed router moves to
+# make room.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
