@@ -173,7 +173,7 @@ bits     field
 31:16    column tilt, signed
 43:32    pressure word
 47:44    check field as received
-48       check_ok: the check field equals the CRC-4 of the pressure word
+48       check_ok: the check field equals the CRC-4 of the pressure word (see below)
 49       slot_error
 50       frame_error
 51       saturated: a result of the burst was clipped to 16 bits
@@ -184,6 +184,12 @@ bits     field
 62:56    burst number
 63       0
 =======  ==============================================================
+
+The CRC-4 of ``check_ok`` uses the polynomial x^4 + x + 1 over the pressure word, most significant
+bit first, with no final inversion. Release 1.2 starts its register from 1111, where release 1.1
+started from 0000. A pen that computes the check field from 0000 therefore gets ``check_ok`` 0 from
+release 1.2 for every pressure word. For the pressure word 5A3 the check field is 7 from 0000 and D
+from 1111.
 
 Positions count from the first line of their axis: a column position of 256 is line 57. The burst
 number counts the bursts opened since the core reset, from 0, modulo 128.

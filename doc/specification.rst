@@ -132,9 +132,20 @@ pair. Bit i, for i = 0 to 15, is 1 when
 
 and 0 otherwise. Bits 0 to 11 are the pressure word (bit 0 its least significant bit) and bits 12
 to 15 the check field (bit 12 its least significant bit). The check is a CRC-4 with the polynomial
-x^4 + x + 1 over the pressure word, most significant bit first, from a register of zeros, with no
-final inversion: for each bit d, f = c[3] xor d, then c = (c << 1) mod 16, xor 3 when f is 1.
-``check_ok`` is 1 when the result equals the check field.
+x^4 + x + 1 over the pressure word, most significant bit first, with no final inversion: for each
+bit d, f = c[3] xor d, then c = (c << 1) mod 16, xor 3 when f is 1. ``check_ok`` is 1 when the
+result equals the check field. The register c starts as follows.
+
+=======  ===========  ===================================
+release  start of c   CRC of the pressure word 000
+=======  ===========  ===================================
+1.1      0000         0000
+1.2      1111         1010
+=======  ===========  ===================================
+
+Because the CRC is linear and x^4 + x + 1 is primitive, the CRC from ones differs from the CRC from
+zeros for every pressure word, so a pen that sends the release 1.1 check field gets ``check_ok`` 0
+from release 1.2.
 
 Structure
 ---------
@@ -570,3 +581,41 @@ Most runs scale their pens to the active shift and keep every result inside the 
 in the ``pair`` and ``plateau`` pens of ``edges``, in the ring tone of the bursts that ``reset`` cuts
 and sends at SHIFT 4, and throughout ``clip``, which drives both rails, results just inside them, and
 peak amplitudes stepped through the clip level. No run drives SHIFT 2, 3, 10, 11, 13 or 15.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 changes only the start of the CRC register. It is made as an ECO on the routed database
+of release 1.1, which stays signed off and is rebuilt from the same checkout. The RTL, model and
+bench changes are patches that the build applies to a copy of the sources.
+
+Cone. ``check_ok`` is bit 48 of the second report word. The solver forms it without a register from
+the FSK decoder's 16 bit registers (``u_solver/u_fsk/bits[0]`` to ``[15]``), and the report queue
+stores it in the second-word registers ``u_report_queue/second0_q[48]`` and ``second1_q[48]``, the
+only registers whose next state changes. The output register takes bit 48 from those two unchanged.
+In release 1.1 the cone holds 26 gates. The patched copy is synthesized with the release's script,
+and the cone of the same two registers in that netlist holds 25 gates.
+
+Edit. The ECO stage opens the final database of release 1.1 and copies the new cone in, with the
+bit registers' outputs as its sources, found by register name. The two registers' D pins move to
+the new cone's output, and every gate that then drives nothing is removed back to the registers.
+
+Placement. The fill is taken out and every other cell is locked. Each new gate starts at the mean
+of the pins that it connects and is legalized onto free sites, then the fill is placed again. No
+start cell moves or changes size.
+
+Routing. The wires of the nets whose pins changed are removed, and the global and detailed routers
+route them and the new nets incrementally beside the release 1.1 wiring. The detailed router may
+move a few neighbouring wires to make room. Antennas are checked and repaired on the result.
+
+Scan and clocks. The two registers keep their scan pins, chain order and clock, so the chains and
+the clock tree are untouched. No flop or clock gate is added or removed.
+
+Hold and slew. The new cone sits between registers of the same clock, at least five gates deep. Hold
+and slew are repaired after routing, with every other cell and net held, so that only the touched
+nets can be buffered.
+
+Checks. The ECO's sign-off configuration keeps ports, pins, pin order, outline, placement (the 26
+removed gates aside) and the clock tree of the release 1.1 layout, proves the ECO'd netlist equal to
+the patched copy's synthesis, and holds the ECO's own figures (cells added, removed, resized and
+moved, nets rerouted) to goals set from this plan.
