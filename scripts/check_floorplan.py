@@ -13,6 +13,7 @@ ASPECT_TOLERANCE = 0.05
 SIGNAL_LAYERS = "Metal1-Metal5"
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
+REPEATERS = ("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")  # the routed layout has all three in its chains
 PLAIN_FLOPS = ("sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2")
 CHAINS = 8
 PCLK_CHAIN = 7
@@ -88,7 +89,8 @@ class Def:
             match = re.search(r"-\s+(\S+)", entry)
             if not match:
                 continue
-            members = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry)
+            # A routed net's wire points follow its connections, after the first option.
+            members = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry.split("+")[0])
             self.nets[match[1]] = members
             for member in members:
                 self.pin_net[member] = match[1]
@@ -217,7 +219,7 @@ def check(args):
         return None
 
     def next_links(net, seen):
-        """Scan flops and scan outputs that the net reaches through buffers."""
+        """Scan flops and scan outputs that the net reaches through buffers, delay cells and inverter pairs."""
         found = []
         for component, pin in layout.nets.get(net, ()):
             master = layout.components.get(component, ("",))[0]
@@ -225,9 +227,10 @@ def check(args):
                 found.append(("PIN", pin))
             elif master in SCAN_FLOPS and pin == "SCD":
                 found.append((component, pin))
-            elif master.startswith("sg13g2_buf") and pin == "A" and component not in seen:
+            elif master.startswith(REPEATERS) and pin == "A" and component not in seen:
                 seen.add(component)
-                found += next_links(layout.pin_net.get((component, "X")), seen)
+                output = "Y" if master.startswith("sg13g2_inv") else "X"
+                found += next_links(layout.pin_net.get((component, output)), seen)
         return found
 
     flops = {name for name, (master, _, _) in layout.components.items() if master in SCAN_FLOPS}
