@@ -331,8 +331,9 @@ signoff-early: $(FLOW_DIR)/ci/checked
 
 # The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
 # global placement with its checks and the equivalence proof, the floorplan and scan targets, the crossing bounds'
-# bad input and the early constraint check.
-ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early
+# bad input and the early constraint check, then the function checks of the patched copy of release 1.2.
+ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early \
+  eco-function
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.
@@ -364,5 +365,7 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
+# Release 1.2 follows as an ECO on the same build's layout; ECO_SIGNOFF_FLAGS sets its run apart.
 signoff: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork
+	$(MAKE) signoff-eco

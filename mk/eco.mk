@@ -35,3 +35,39 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/patched
 	  design["flow"]["config"] = prefix + design["flow"]["config"]; \
 	  design["flow"]["sdc"] = [prefix + name for name in design["flow"]["sdc"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+# ECO BUILD
+# The copy's own make runs the ECO stage on the final database of this build, then the same views and own checks
+# as release 1.1 on the ECO'd layout. The floorplan checker's bad inputs need the copy's own placement, which the ECO
+# never makes, so they stay with release 1.1.
+ECO_BUILD := $(ECO_DIR)/build
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=../build ECO_START=$(abspath $(FLOW_DIR)) THREADS=$(THREADS)
+ECO_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan test-bench-random test-scan-flush \
+  test-reset-check test-power-targets test-crossings
+ECO_SIGNOFF_CONFIG := signoff/fretwork_eco.toml
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO_VIEWS := views-1.2
+
+.PHONY: eco eco-views eco-checks eco-views-commit eco-function signoff-eco
+
+eco: $(ECO_DIR)/design.json $(FLOW_DIR)/15_fill.odb $(FLOW_DIR)/final.def
+	$(ECO_MAKE) final
+
+eco-views: eco
+	$(ECO_MAKE) views views-check test-views-check
+
+eco-checks: eco
+	$(ECO_MAKE) $(ECO_CHECKS)
+
+# The release's text views of the ECO'd layout, as for release 1.1.
+eco-views-commit: eco
+	$(ECO_MAKE) views-commit
+	rm -rf $(ECO_VIEWS)/constraints $(ECO_VIEWS)/power
+	mkdir -p $(ECO_VIEWS)
+	cp -r $(ECO_SRC)/views/. $(ECO_VIEWS)/
+
+eco-function: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
+
+signoff-eco: eco-views eco-checks signoff/feed_points.toml
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_eco
