@@ -8,6 +8,10 @@ the fix that is now in the specification, and the bench run or flow run that cov
 work of release 1.1 changed the lanes, the reference generator, the write-back, the slices and the
 solver, and the changed plan was reviewed once more in the same way, with a model and bench of the
 reviewer's own. That review found no fault with a failing case, and its points are R2-1 to R2-5.
+The plan of the release 1.2 ECO (specification, *ECO of release 1.2*) was reviewed in the same way,
+with the release 1.1 netlist, the patched synthesis and the extracted cone at hand. A first draft of
+the ECO stage had already been run once on the layout, so the review read it too. Its findings are
+E-1 to E-5, and all were fixed before the ECO's sign-off.
 
 Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
 
@@ -158,5 +162,41 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
    * - R2-5
      - The interface claims its rules for any even ``LANES`` of 12 or more, but only 12 is built.
      - minor
-     - The interface says that only 12 is built and run. The reviewer traced 14 by hand.
+     - The interface says that only 12 is built and run. LANES = 14 was traced through the rules in
+       the RTL, not built or simulated.
      - none for other lane counts
+   * - E-1
+     - The copy step names a bench patch that did not exist yet, so ``make eco-copy`` stops on a clean
+       checkout and ``make signoff`` never reaches the ECO.
+     - serious
+     - The bench patch is in place (E-2).
+     - ``make eco-copy`` in the clean-checkout sign-off run
+   * - E-2
+     - The model patch alone fails every bench run: the bench's model rules expect the CRC of 000
+       to be 0 and of 001 to be 3, compare the CRC with a division from zeros over all 4,096 words,
+       and expect ``check_ok`` 1 from the silent pen (pressure 000, check field 0).
+     - serious
+     - The bench patch updates the rules (A, 9, and the division of the word with its first four
+       bits inverted) and the silent pen's expectation. The interface states that a burst without a
+       pen reports ``check_ok`` 0 from release 1.2.
+     - all bench runs on the patched copy in the ECO's sign-off
+   * - E-3
+     - After the repairs or the antenna repair add a cell, the ECO stage legalized with the start
+       cells no longer locked, so any start cell could move and fail the frozen placement check.
+       A new gate that the repair only resized was not legalized at all.
+     - serious
+     - Every legalization of the stage locks the start cells, and it runs whenever the repairs
+       change any cell or master.
+     - ECO stage with a hold margin of 0.6 ns, which forces hold buffers (runs/eco-1.2.rst)
+   * - E-4
+     - The plan called the new cone at least five gates deep. From ``bits[12]`` it is two gates.
+     - minor
+     - The plan gives the depths and bases the hold argument on the existing zero-gate paths from
+       the same registers to ``second*_q[46]``.
+     - hold at both corners in the ECO's sign-off
+   * - E-5
+     - The configuration called the removed cells 25 gates and one repeater. They are 26 gates, and
+       the three repeaters on the old cone's inputs stay, because they drive other registers.
+     - minor
+     - Comment corrected.
+     - frozen check of the ECO's sign-off (the list of removed cells)

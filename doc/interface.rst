@@ -189,7 +189,8 @@ The CRC-4 of ``check_ok`` uses the polynomial x^4 + x + 1 over the pressure word
 bit first, with no final inversion. Release 1.2 starts its register from 1111, where release 1.1
 started from 0000. A pen that computes the check field from 0000 therefore gets ``check_ok`` 0 from
 release 1.2 for every pressure word. For the pressure word 5A3 the check field is 7 from 0000 and D
-from 1111.
+from 1111. A burst without a pen decodes pressure word 000 with check field 0, so its report has
+``check_ok`` 1 in release 1.1 and 0 in release 1.2.
 
 Positions count from the first line of their axis: a column position of 256 is line 57. The burst
 number counts the bursts opened since the core reset, from 0, modulo 128.

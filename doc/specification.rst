@@ -611,9 +611,12 @@ move a few neighbouring wires to make room. Antennas are checked and repaired on
 Scan and clocks. The two registers keep their scan pins, chain order and clock, so the chains and
 the clock tree are untouched. No flop or clock gate is added or removed.
 
-Hold and slew. The new cone sits between registers of the same clock, at least five gates deep. Hold
-and slew are repaired after routing, with every other cell and net held, so that only the touched
-nets can be buffered.
+Hold and slew. The new cone sits between registers of the same clock, two gates deep from
+``bits[12]`` and three from ``bits[13]`` to ``bits[15]``. The same bit registers already reach
+``second0_q[46]`` and ``second1_q[46]`` with no gate between them, and those paths met hold in release
+1.1, so the cone adds no hold risk. Hold and slew are still repaired after routing, with every other
+cell and net held, so that only the touched nets can be buffered. Any cell that the repairs add is
+legalized with the start cells locked again.
 
 Checks. The ECO's sign-off configuration keeps ports, pins, pin order, outline, placement (the 26
 removed gates aside) and the clock tree of the release 1.1 layout, proves the ECO'd netlist equal to

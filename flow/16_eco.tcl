@@ -137,6 +137,20 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Every start cell is locked while the legalizer runs, so that only cells new to the ECO can move.
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 remove_fillers
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -169,17 +183,7 @@ foreach inst $added {
   if {[$inst getPlacementStatus] ne "PLACED"} { error "new gate [$inst getName] has no placed neighbour" }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells
 check_placement
 
 # ROUTE
@@ -210,13 +214,15 @@ foreach net [$block getNets] {
     dict set held $net 1
   }
 }
-set before [llength [$block getInsts]]
+set before [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] }]
 global_route -start_incremental
 repair_design_with_test_mode -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -hold -hold_margin $hold_margin
-set repairs [expr {[llength [$block getInsts]] - $before}]
-if {$repairs} {
-  detailed_placement
+set after [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] }]
+set repairs [llength [$block getInsts]]
+incr repairs -[llength $before]
+if {$after ne $before} {
+  legalize_new_cells
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/eco_route_drc.rpt \
     -droute_time_limit $route_time_limit -verbose 1
@@ -232,7 +238,7 @@ dict for {object value} $held {
 set antennas [check_antennas]
 if {$antennas > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_placement
+  legalize_new_cells
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/eco_route_drc.rpt \
     -droute_time_limit $route_time_limit -verbose 1
   finish_route

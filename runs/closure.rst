@@ -1,8 +1,8 @@
 closure: clean-checkout sign-off at the frozen outline
 ======================================================
 
-We cloned commit 066ca06 into an empty folder beside the shared documents, linked ``build/`` to an
-empty folder, and ran::
+We cloned commit 066ca06 into an empty folder that has the sign-off's lock folder beside it, linked
+``build/`` to an empty folder, and ran::
 
    make THREADS=7 SIGNOFF_FLAGS=--record signoff
 

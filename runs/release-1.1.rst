@@ -4,8 +4,8 @@ release-1.1: clean-checkout sign-off, release run, extra DRC rules and views
 Run closure-1.1
 ---------------
 
-We cloned commit 6fb173e (the outline of release 1.1) into an empty folder beside the shared
-documents, linked ``build/`` to an empty folder, and ran::
+We cloned commit 6fb173e (the outline of release 1.1) into an empty folder that has the sign-off's
+lock folder beside it, linked ``build/`` to an empty folder, and ran::
 
    make THREADS=8 SIGNOFF_FLAGS=--record signoff
 

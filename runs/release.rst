@@ -1,8 +1,8 @@
 release-1.0: release sign-off, extra DRC rules and views
 ========================================================
 
-We cloned commit acabb5d into an empty folder beside the shared documents, linked ``build/`` to an
-empty folder, and ran::
+We cloned commit acabb5d into an empty folder that has the sign-off's lock folder beside it, linked
+``build/`` to an empty folder, and ran::
 
    make THREADS=7 "SIGNOFF_FLAGS=--release --record" signoff
    make THREADS=4 views views-check test-views-check

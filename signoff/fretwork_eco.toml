@@ -108,8 +108,8 @@ extra_rules = false
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The old check_ok cone, which the ECO sweeps once the two registers take the new one: 25 gates and one
-# repeater of release 1.1.
+# The old check_ok cone of release 1.1, 26 gates, which the ECO sweeps once the two registers take the new one.
+# The three repeaters on its inputs stay, since they also drive other registers.
 except = [
   "_35093_",
   "_35094_",
