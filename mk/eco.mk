@@ -5,7 +5,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := Makefile mk tools flow constraints scripts rtl tb tests eco design.json
+ECO_COPIED := Makefile mk tools flow constraints scripts rtl tb tests eco signoff design.json
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 
 .PHONY: eco-copy
