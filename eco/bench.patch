@@ -82,7 +82,7 @@
 -        fail($sformatf("crc4(%03h) is %h, division gives %h", word, crc4(12'(word)), division_crc(12'(word))));
 +      if (crc4(12'(word)) != division_crc(12'(word), 4'hF))
 +        fail($sformatf("crc4(%03h) is %h, division from ones gives %h", word, crc4(12'(word)),
-+                       division_crc(12'(word), 4'hF)));
++                       4'(division_crc(12'(word), 4'hF))));
  
      expect_value("beats at W = 4", burst_beats(4), 4096);
      expect_value("beats at W = 1024", burst_beats(1024), 1048576);
