@@ -73,3 +73,4 @@ Records:
   and the ``test_mode`` slew (runs scan-en-1 to -7, signoff-se1 and -se2)
 - ``bench-1.1.rst``: bench runs for the surviving mutants and the commit handshake fault they found
   (run handshake-fix)
+- ``bench-1.2.rst``: bench of the 1.2 ECO, the check field from a register of ones
