@@ -166,3 +166,33 @@ max = 40
 [[goal]]
 figure = "nets_rerouted"
 max = 90
+
+# HAND-OFF VIEWS
+# The committed text views of release 1.2 against the ones that make signoff builds from the ECO'd layout.
+[[rebuilt]]
+committed = "views-1.2/*.lib"
+built = "build/eco/build/views/*.lib"
+
+[[rebuilt]]
+committed = "views-1.2/*_arrival.txt"
+built = "build/eco/build/views/*_arrival.txt"
+
+[[rebuilt]]
+committed = "views-1.2/fretwork.lef"
+built = "build/eco/build/views/fretwork.lef"
+
+[[rebuilt]]
+committed = "views-1.2/netlists.sha256"
+built = "build/eco/build/views/netlists.sha256"
+
+[[rebuilt]]
+committed = "views-1.2/constraints/*.sdc"
+built = "build/eco/build/views/constraints/*.sdc"
+
+[[rebuilt]]
+committed = "views-1.2/power/*.power.txt"
+built = "build/eco/build/checks/power/*.power.txt"
+
+[[rebuilt]]
+committed = "views-1.2/power/summary.txt"
+built = "build/eco/build/checks/power/summary.txt"
