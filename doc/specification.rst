@@ -597,7 +597,9 @@ In release 1.1 the cone holds 26 gates. The patched copy is synthesized with the
 and the cone of the same two registers in that netlist holds 25 gates.
 
 Edit. The ECO stage opens the final database of release 1.1 and copies the new cone in, with the
-bit registers' outputs as its sources, found by register name. The two registers' D pins move to
+bit registers' outputs as its sources, found by register name. Where plain buffers repeat a
+register's output, the copy nearest the two endpoints is taken. Bit 15's register sits about 700 um
+from the report queue, and its output already reaches the queue through a buffer. The two registers' D pins move to
 the new cone's output, and every gate that then drives nothing is removed back to the registers.
 
 Placement. The fill is taken out and every other cell is locked. Each new gate starts at the mean

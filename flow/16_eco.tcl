@@ -50,7 +50,41 @@ set start_fill [llength [lsearch -all -inline [lmap inst [$block getInsts] { is_
 global_route -start_incremental
 
 # NEW CONE
-# The cone's gates come from the resynthesized netlist under new names, and its sources are found by register name.
+# The cone's gates come from the resynthesized netlist under new names, and its sources are found by register
+# name. Where plain buffers repeat a register's output, the copy nearest the endpoints is taken, so that the cone
+# does not reach back along a wire that the start layout already repeats (the FSK decoder's bit 15 register
+# sits some 700 um from the report queue).
+proc repeated_copies {net} {
+  set copies [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} { lappend copies {*}[repeated_copies $output] }
+  }
+  return $copies
+}
+
+proc distance_to {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    }
+  }
+  return 0
+}
+
+set endpoint_x 0
+set endpoint_y 0
+foreach endpoint $eco_endpoints {
+  set inst [$block findInst [lindex $endpoint 0]]
+  if {$inst eq "NULL"} { error "register [lindex $endpoint 0] is not in the start database" }
+  set box [$inst getBBox]
+  incr endpoint_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $eco_endpoints]}]
+  incr endpoint_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $eco_endpoints]}]
+}
+
 set nets [dict create]
 set touched [dict create]
 foreach source $eco_sources {
@@ -61,6 +95,11 @@ foreach source $eco_sources {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "register $name has no net on $pin" }
     set db_net [$iterm getNet]
+    foreach copy [repeated_copies $db_net] {
+      if {[distance_to $copy $endpoint_x $endpoint_y] < [distance_to $db_net $endpoint_x $endpoint_y]} {
+        set db_net $copy
+      }
+    }
   } else {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "port $name of the cone is not in the start database" }

@@ -145,8 +145,8 @@ reason = "release 1.2 changes only the check_ok cone into the report queue, as a
 # the old cone of about the same size; the margin is for hold or slew buffers and antenna diodes on the touched
 # nets. No start cell may move or change size, since every unchanged cell is locked through legalization and held
 # through the repairs. The nets rerouted count the cone's new nets (25) and the old cone's removed ones (26), the
-# register outputs that feed either cone (about 20), and up to 20 neighbours that the detailed router moves to
-# make room.
+# register outputs and their repeated copies that feed either cone (19), and up to 30 neighbours that the
+# detailed router moves to make room beside the report queue, where the cone is placed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -165,7 +165,7 @@ max = 40
 
 [[goal]]
 figure = "nets_rerouted"
-max = 90
+max = 100
 
 # HAND-OFF VIEWS
 # The committed text views of release 1.2 against the ones that make signoff builds from the ECO'd layout.
