@@ -48,7 +48,7 @@ ECO_SIGNOFF_CONFIG := signoff/fretwork_eco.toml
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_VIEWS := views-1.2
 
-.PHONY: eco eco-views eco-checks eco-views-commit eco-function signoff-eco
+.PHONY: eco eco-views eco-checks eco-views-commit eco-function signoff-eco eco-picture
 
 eco: $(ECO_DIR)/design.json $(FLOW_DIR)/15_fill.odb $(FLOW_DIR)/final.def
 	$(ECO_MAKE) final
@@ -71,3 +71,9 @@ eco-function: $(ECO_DIR)/design.json
 
 signoff-eco: eco-views eco-checks signoff/feed_points.toml
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_eco
+
+# README PICTURE OF RELEASE 1.2
+eco-picture: eco flow/picture.tcl
+	PICTURE=final PICTURE_WIDTH=640 PICTURE_FILE=doc/layout.png FLOW_DIR=$(ECO_BUILD)/flow QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/flow/picture_doc.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/flow/picture_doc.log; exit 1; }
