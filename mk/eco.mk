@@ -77,3 +77,11 @@ eco-picture: eco flow/picture.tcl
 	PICTURE=final PICTURE_WIDTH=640 PICTURE_FILE=doc/layout.png FLOW_DIR=$(ECO_BUILD)/flow QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/flow/picture_doc.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/flow/picture_doc.log; exit 1; }
+
+# EXTRA DRC RULES OF RELEASE 1.2
+# As for release 1.1, on the ECO'd GDS.
+.PHONY: eco-drc-extra
+eco-drc-extra: eco
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(ECO_SIGNOFF_CONFIG) > $(BUILD)/fretwork_eco_extra.toml
+	grep -q "^extra_rules = true$$" $(BUILD)/fretwork_eco_extra.toml
+	signoff run $(BUILD)/fretwork_eco_extra.toml --only drc --out $(BUILD)/signoff/eco_drc_extra
