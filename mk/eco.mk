@@ -1,11 +1,12 @@
 # ECO OF RELEASE 1.2
 # The functional change is a set of patches in eco/, applied to a copy of the sources under the build folder. The
 # copy builds its own synthesis and the ECO layout with this Makefile, starting from the routed database of release
-# 1.1, which the main build makes. A patch that needs an offset or fuzz stops the copy.
+# 1.1, which the main build makes. A patch that needs an offset or fuzz stops the copy. Of the sign-off folder only
+# the limits are copied, since the feed points are made from the layout.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := Makefile mk tools flow constraints scripts rtl tb tests eco signoff design.json
+ECO_COPIED := Makefile mk tools flow constraints scripts rtl tb tests eco signoff/fretwork.limits.toml design.json
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 
 .PHONY: eco-copy
@@ -15,7 +16,7 @@ eco-copy: $(ECO_DIR)/design.json
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED_FILES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath .)/$$patch > $(ECO_DIR)/patch.log 2>&1 \
 	    || { cat $(ECO_DIR)/patch.log; exit 1; }; \
