@@ -620,6 +620,11 @@ Hold and slew. The new cone sits between registers of the same clock, two gates 
 cell and net held, so that only the touched nets can be buffered. Any cell that the repairs add is
 legalized with the start cells locked again.
 
+Bench. The bench patch brings the model's CRC rules to the new start value and adds the run
+``check`` at SHIFT 6. It sends pens whose check field is the CRC from ones (``check_ok`` 1), the same
+words with the CRC from zeros (``check_ok`` 0), and one pressure word at all 16 check-field values,
+and compares each report's ``check_ok`` with the bench's own division as well as with the model.
+
 Checks. The ECO's sign-off configuration keeps ports, pins, pin order, outline, placement (the 26
 removed gates aside) and the clock tree of the release 1.1 layout, proves the ECO'd netlist equal to
 the patched copy's synthesis, and holds the ECO's own figures (cells added, removed, resized and
