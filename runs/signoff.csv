@@ -21,3 +21,25 @@ fretwork,setup_slack_ns,0.984492
 fretwork,synth_cells,37479
 fretwork,timed_endpoints,44602
 fretwork,wire_length_um,2.80368e+06
+fretwork-eco,bench_cycles,19277
+fretwork-eco,bench_idle_from_ns,1311
+fretwork-eco,bench_idle_to_ns,175231
+fretwork-eco,bench_power_from_ns,875
+fretwork-eco,bench_power_to_ns,167631
+fretwork-eco,bench_quarter_from_ns,875
+fretwork-eco,bench_quarter_to_ns,298140
+fretwork-eco,bench_samples_per_kcycle,3000
+fretwork-eco,bench_solver_latency_cycles,686
+fretwork-eco,cell_area_um2,769805
+fretwork-eco,core_area_um2,2.85335e+06
+fretwork-eco,die_area_um2,3.06602e+06
+fretwork-eco,excepted_endpoints,12604
+fretwork-eco,exceptions,17
+fretwork-eco,hold_slack_ns,0.073237
+fretwork-eco,max_delays_ns,8.695
+fretwork-eco,period_ns,8.695
+fretwork-eco,power_mw,27.1092
+fretwork-eco,setup_slack_ns,0.984492
+fretwork-eco,synth_cells,37681
+fretwork-eco,timed_endpoints,44602
+fretwork-eco,wire_length_um,2.80432e+06
