@@ -49,6 +49,12 @@ handshake-fix        fill               +1.002      0      +0.147 / +0.072   0  
 closure-1.1b         full sign-off      +0.984      0      +0.225 / +0.073   0         0      2.85, 58.5%
 release-1.1b         release sign-off   +0.984      0      +0.225 / +0.073   0         0      2.85, 58.5%
 drc_extra-1.1b       DRC, extra rules   --          --     --                --        0      2.85, 58.5%
+eco-1                ECO, fill          +1.002      0      +0.147 / +0.072   n/a       0      2.85, 58.5%
+eco-force            ECO, fill          +1.002      0      +0.147 / +0.072   n/a       0      2.85, 58.6%
+eco-2                ECO, fill          +1.002      0      +0.147 / +0.072   n/a       0      2.85, 58.5%
+closure-1.2          full sign-off      +0.984      0      +0.225 / +0.073   n/a       0      2.85, 58.5%
+release-1.2          release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 58.5%
+drc_extra-1.2        DRC, extra rules   --          --     --                --        0      2.85, 58.5%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -74,3 +80,5 @@ Records:
 - ``bench-1.1.rst``: bench runs for the surviving mutants and the commit handshake fault they found
   (run handshake-fix)
 - ``bench-1.2.rst``: bench of the 1.2 ECO, the check field from a register of ones
+- ``eco-1.2.rst``: the ECO stage of release 1.2, its sign-off and release runs (eco-1, eco-force, eco-2,
+  closure-1.2, release-1.2, drc_extra-1.2)
