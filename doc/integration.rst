@@ -4,6 +4,24 @@ Integration notes
 Fretwork-ASD is delivered as one flat hard macro. These notes give what the chip needs to place,
 feed, time and test it.
 
+Releases
+--------
+
+Release 1.2 is an ECO of release 1.1 that changes only the start of the check field's CRC (see
+*Interface of Fretwork-ASD*). Its die, pins, supplies, clocks, port budgets, scan chains and power
+are those of release 1.1, so these notes hold for both, with the figures of release 1.1's layout.
+The ECO'd layout's sign-off gives the same slacks, and its power differs by under 0.01 mW. Both
+releases build from one clean checkout:
+
+- ``make final views`` builds release 1.1 in ``build/flow`` and its views in ``build/views``;
+- ``make eco eco-views`` then builds release 1.2 from release 1.1's final database, in
+  ``build/eco/build/flow``, and its views in ``build/eco/build/views``;
+- ``make signoff`` does both, with each release's own checks and sign-off.
+
+The text views of release 1.1 are in ``views/`` and those of release 1.2 in ``views-1.2/``. Their
+slow models differ by 2.3 ps at most, at ``rep_ready``, which enters the report queue beside the
+new cone.
+
 Views
 -----
 

@@ -1,6 +1,61 @@
 Fretwork-ASD release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 starts the CRC-4 of the pressure word's check field from a register of ones (1111)
+instead of zeros. The polynomial, the bit order, the missing final inversion and the rule for
+``check_ok`` stay as they were, and so does everything else in the function, the ports, the
+registers and the formats. A pen that sends the check field of release 1.1 gets ``check_ok`` 0, and
+so does a burst without a pen.
+
+The change is an ECO on the signed-off layout of release 1.1, which stays signed off and builds from
+the same checkout. The RTL, model and bench changes are patches in ``eco/`` that the build applies to
+a copy of the sources. The ECO stage copies the new cone of the two registers that hold
+``check_ok`` (``u_report_queue/second0_q[48]`` and ``second1_q[48]``) from the synthesis of that copy
+into the routed database, and removes the old one. Every other cell stays where it was.
+
+Release 1.2 is signed off: in the clean-checkout build of commit 89d9750, run ``closure-1.2``
+rebuilt release 1.1 and passed its sign-off against its record, then built the ECO and recorded its
+figures with SIGNOFF PASS, and the release run ``release-1.2`` ended in SIGNOFF PASS.
+
+ECO figures
+~~~~~~~~~~~
+
+==============================================  ==============  ==========================
+figure                                          goal            release 1.2
+==============================================  ==============  ==========================
+start cells moved or resized                    0               0, 0
+cells added, removed                            <= 40, <= 40    25, 26
+nets rerouted (sign-off's count)                <= 100          95
+setup slack, 115 MHz, slow corner               >= 0            +0.984 ns (as 1.1)
+hold slack, fast and slow corners               >= 0            +0.073, +0.225 ns (as 1.1)
+scan shift and capture at 25 MHz                >= 0            +2.672, +0.073 ns (as 1.1)
+full-load cell power (project's figure)         --              19.43 mW
+pen-absent and quarter-rate power               <= 15%, <= 40%  4.3% and 32.3%
+mutants, first and control draw                 85%, 70%        27 of 30, 19 of 20
+==============================================  ==============  ==========================
+
+The 25 new gates lie within 46 by 121 um beside the report queue. Each of the cone's sources is the
+buffered copy of its register's output nearest the report queue, since bit 15's register sits about
+700 um away. The detailed router moved the wires of 25 neighbouring nets, which the figure above
+counts. No repair cell was needed.
+
+What was run again
+~~~~~~~~~~~~~~~~~~
+
+- The whole sign-off on the ECO'd layout: function (the patched bench, gate-level runs of the patched
+  synthesis and of the final netlist, coverage and mutants), equivalence of the final netlist with
+  the patched synthesis and with the patched RTL, crossings, the frozen check against release 1.1's
+  final DEF, timing in both modes at every corner, layout, drop, DRC and LVS.
+- The own checks on the ECO'd layout: the bench from a random power-up state (twelve runs), the scan
+  flush through all eight chains, the reset check, the power targets with both clock-gate rules, and
+  the floorplan and scan targets, each with its bad inputs.
+- The views of release 1.2 (``views-1.2/``), their read-back and its bad views.
+- The kit's extra DRC rules on the ECO'd GDS (``make eco-drc-extra``).
+- Release 1.1's own sign-off, from the same checkout, against its record.
+
 Release 1.1
 -----------
 
