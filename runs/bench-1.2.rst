@@ -51,4 +51,5 @@ The new checks fail where they should:
   followed by crc4(001), crc4(F00), crc4(800) and the 4096-word comparison. In ``registers`` the
   silent scenario fails as well.
 
-Gate-level simulation, synthesis and the ECO layout were not run.
+Gate-level simulation, synthesis and the ECO layout were not part of these runs. They ran later in
+the ECO's sign-off runs closure-1.2 and release-1.2 (``eco-1.2.rst``).
