@@ -8,6 +8,8 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/fretwork.v
 VIEWS := $(BUILD)/views
+# Release 1.3 draws its fill into a copy of the streamed GDS.
+FINAL_GDS := $(FLOW_DIR)/$(if $(SPARE_START),final_fill.gds,final.gds)
 export PDK_ROOT PLATFORM_DIR THREADS FLOW_DIR NETLIST
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.svh rtl/*.v)
@@ -45,18 +47,20 @@ $(FLOW_DIR)/reports/timing.rpt: $(FLOW_DIR)/9_detail.odb
 
 clock: $(FLOW_DIR)/12_clock_repair.odb
 route: $(FLOW_DIR)/14_detail_route.odb
-final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png
+final: $(FINAL_GDS) $(FLOW_DIR)/reports/final.png
 
 $(FLOW_DIR)/11_clock_tree.odb: $(FLOW_DIR)/9_detail.odb flow/stage_report.tcl
 $(FLOW_DIR)/12_clock_repair.odb: $(FLOW_DIR)/11_clock_tree.odb flow/stage_report.tcl
 $(FLOW_DIR)/13_global_route.odb: $(FLOW_DIR)/12_clock_repair.odb flow/stage_report.tcl
 $(FLOW_DIR)/14_detail_route.odb: $(FLOW_DIR)/13_global_route.odb flow/stage_report.tcl
-ifeq ($(ECO_START),)
+ifneq ($(ECO_START),)
+include mk/eco_stage.mk
+else ifneq ($(SPARE_START),)
+include mk/spare_stage.mk
+else
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/14_detail_route.odb flow/stage_report.tcl
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/15_fill.odb
 	test -f $@
-else
-include mk/eco_stage.mk
 endif
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream.py
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
@@ -89,7 +93,7 @@ $(VIEW_ARRIVALS): %_arrival.txt: %.lib
 	test -f $@
 $(VIEWS)/fretwork.lef: $(VIEWS)/fretwork_typ.lib
 	sed -i '1s|^# generated-by: .*$$|# Abstract written by make views from the routed layout|' $@
-$(VIEWS)/fretwork.gds: $(FLOW_DIR)/final.gds
+$(VIEWS)/fretwork.gds: $(FINAL_GDS)
 	cp $< $@
 $(VIEWS)/fretwork.def: $(FLOW_DIR)/final.def
 	cp $< $@
@@ -282,7 +286,7 @@ equivalence: $(BUILD)/equivalence/passed
 $(BUILD)/equivalence/passed: $(FLOW_DIR)/ci/checked
 
 # FLOORPLAN AND SCAN TARGETS
-ifeq ($(ECO_START),)
+ifeq ($(ECO_START)$(SPARE_START),)
 check-floorplan: $(FLOW_DIR)/9_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --config flow/config.tcl --netlist $(NETLIST)
 endif

@@ -629,3 +629,120 @@ Checks. The ECO's sign-off configuration keeps ports, pins, pin order, outline, 
 removed gates aside) and the clock tree of the release 1.1 layout, proves the ECO'd netlist equal to
 the patched copy's synthesis, and holds the ECO's own figures (cells added, removed, resized and
 moved, nets rerouted) to goals set from this plan.
+
+Spare cells and fill of release 1.3
+-----------------------------------
+
+Release 1.3 adds spare cells and Activ, GatPoly and metal fill to the routed database of release 1.2.
+The function, the synthesis, the ports, the outline, the placement of every existing cell and the
+clock tree stay those of release 1.2, which stays signed off and is rebuilt from the same checkout.
+With spares in the base layers, a later fix can be made in the metal layers alone. Both additions
+are scripted stages on the final database of release 1.2, each with its own checkpoint, in a second
+build of the patched copy that takes release 1.2's synthesis.
+
+Spare mix. Each group holds 16 spare cells, chosen from the cells that the design uses most and from
+what the ECO of release 1.2 needed (XNOR, XOR, NAND3, OR3 and AOI22):
+
+=========================  =====  ======  ===================================================
+cell                       count  inputs  why
+=========================  =====  ======  ===================================================
+``sg13g2_inv_1``           1      1       the common inverter (4,208 in the synthesis)
+``sg13g2_inv_4``           1      1       a stronger inverter for a long wire; also a logic 1
+``sg13g2_buf_2``           1      1       the synthesis's buffer
+``sg13g2_buf_8``           1      1       the repairs' strong buffer, for fanout or a long wire
+``sg13g2_nand2_1``         1      2
+``sg13g2_nor2_1``          1      2
+``sg13g2_nand3_1``         1      3       with an inverter, the OR3 of release 1.2's cone
+``sg13g2_a21oi_1``         1      3
+``sg13g2_a22oi_1``         1      4       the most used gate (4,686)
+``sg13g2_o21ai_1``         1      3       the second most used gate (4,029)
+``sg13g2_xor2_1``          1      2       CRC and arithmetic, most of release 1.2's cone
+``sg13g2_xnor2_1``         1      2
+``sg13g2_mux2_1``          1      3       a select in one cell
+``sg13g2_sdfrbpq_1``       1      5       the design's scan flop with reset
+``sg13g2_slgcp_1``         1      3       the design's clock gate with test enable
+``sg13g2_dlygate4sd3_1``   1      1       the hold delay cell of the repairs
+=========================  =====  ======  ===================================================
+
+The 16 cells have 37 inputs. Every input is tied low by one of the group's five ``sg13g2_tielo``
+cells, each of which drives at most 8 inputs, the library's fanout limit. Tied low, every spare has a
+fixed output: the inverters and the gates of the NAND, NOR, AOI and OAI kinds give 1, the buffers,
+the XOR, the mux and the delay cell give 0, the XNOR gives 1, the clock gate's output is low, and the
+flop is held in reset with its output at 0 from power-up. Outputs are left open, so no spare drives a
+used net. A logic 1 for a later fix is taken from a spare inverter.
+
+Spare flops and clock gates. The flop's clock, data, scan data, scan enable and reset are all tied
+low. It is not on the clock tree and not in any scan chain, and its reset holds a known 0 whatever
+the supply brings up. The clock gate's clock, enable and test enable are tied low as well. A fix that
+uses the flop moves its clock pin to a leaf of the clock tree and its reset to the domain's
+synchronized reset.
+
+Count and spread. We place 48 groups, 768 spare cells and 240 tie cells, so that 1,008 cells are
+added. That is 2.0% of the 37,681 cells of the synthesis. The group centres come from the
+registers of the release 1.2 layout. The centres are the 48 means of a weighted k-means clustering
+of the flop locations, started from a fixed grid, so that groups are denser where the logic is
+dense. Flops of the solver (its FSK decoder included), the report queue, the APB registers and the
+lanes count twice, because those units are the likeliest to take a fix. A centre that falls outside
+the placement rows (over an SRAM or its halo, in the central channel or a corridor) is moved to the
+nearest row. The row channels under the upper SRAMs hold rows and the slices, and may take a group.
+The planner states the largest and the mean distance from any flop to its nearest group centre. We
+expect the largest to be under 250 um, since the rows cover about 1.9 mm2, about 0.04 mm2 a group.
+
+Placement. Fill cells are removed and every existing cell is locked. A group's cells start at its
+centre and are legalized onto free sites, with the tie cells among them, then fill is placed again.
+No existing cell moves or changes size. Every spare and tie cell is marked dont_touch in the
+database.
+
+Routing. Only the tie nets are new, and only they are routed. The wiring of every other net is
+held: in a scratch session read from the DEF, each routed net becomes a special net whose wires are
+fixed shapes, the router routes the tie nets around them, and the tie nets' wiring is spliced into
+the DEF of the placed spares. Every other net's wiring is then the same text as in release 1.2. If
+some tie net cannot be routed in this way, the neighbours it needs are counted and explained in the
+run record. Antennas are checked on the result. Hold and slew repair has no work, since no used
+net changes, but the report of both runs as in every stage.
+
+Fill. The fill is drawn in the GDS alone, as shapes in the design's top cell, after the database is
+streamed. The sign-off's DRC reads that GDS.
+
+===========  ==========================================================================
+layer        where
+===========  ==========================================================================
+Activ        outside every cell instance (fill cells included) and macro, so that no
+             device layer lies over a cell: the die margin, the corridors, the central
+             channel and the SRAM halos
+GatPoly      in the same free area as Activ, clear of the Activ fill
+Metal1-5     wherever the layer is free, at the kit's fill spacing from every shape of
+             the layer, cell shapes, pins and supply included; Metal1 to Metal4 not over
+             the SRAMs, which block them
+TopMetal1    between the supply straps and ring, at the kit's spacing
+TopMetal2    none, since it belongs to the chip
+===========  ==========================================================================
+
+Fill keeps 1 um from the die edge, so that the chip's own shapes can abut the block. The shapes and
+spacings follow the kit's fill rules. The targets are the kit's density rules on each layer that
+the block owns (Activ, GatPoly, Metal1 to Metal5 and TopMetal1): the global minimums and maximums
+and the 800 um windows. TopMetal2's minimum is the chip's and is not met by the block alone.
+
+The fill script takes a region or a list of nets. It then removes the fill inside the region, or
+within the fill spacing of the nets' wires, and fills that region again. A later metal-only fix uses
+this to clear and refill around the wires it changes.
+
+Fill and timing. The sign-off's extraction reads the DEF, so it does not see the fill. The flow
+therefore extracts the database a second time with the metal fill added as grounded fixed shapes,
+which overstates the added capacitance, because floating fill couples two wires in series. It reports
+the change on the worst setup and hold paths at both corners. Setup and hold must stay met with fill.
+
+Checks of 1.3. The sign-off configuration of release 1.3 includes the locked limits, proves the
+layout against release 1.2's synthesis, and keeps ports, pins, pin order, outline, placement and the
+clock tree of release 1.2's final DEF, with no exception. Its goals are no cell moved, resized or
+removed, exactly the 1,008 planned cells added, and no more nets rerouted than the 240 tie nets. A
+spare check of the project's own holds each group's cells to the plan, every spare input to a tie
+net, every spare output to no net, and the flop-to-group distance to 250 um.
+
+The project's other checks run on the 1.3 layout as on release 1.2. The scan flush shifts the same
+8 chains, which hold no spare flop. The four-state reset check reads every control output after
+reset, and the spare flops, held in reset by their tie, read 0 from the start. In the power targets a
+spare flop's clock pin is driven by a tie cell, not by the tree. The gated-flop share counts the 48
+spare flops as flops not behind a clock gate, about 0.8% of the flops, and the two clock-gate rules
+(every gate still with the pen absent, every gate with a running clock shut at times at full load)
+see the 48 spare clock gates as still gates with no running clock.
