@@ -57,7 +57,7 @@ $(FLOW_DIR)/14_detail_route.odb: $(FLOW_DIR)/13_global_route.odb flow/stage_repo
 ifneq ($(ECO_START),)
 include mk/eco_stage.mk
 else ifneq ($(SPARE_START),)
-include mk/spare_stage.mk mk/fill.mk
+include mk/spare_stage.mk mk/fill.mk mk/spare_check.mk
 else
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/14_detail_route.odb flow/stage_report.tcl
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/15_fill.odb
