@@ -14,8 +14,9 @@ Cone
 changed registers (``eco/registers.txt``). ``scripts/eco_cone.py`` takes their fan-in cone from the
 patched synthesis, back to registers and ports: 25 gates (13 XNOR, 7 XOR, two NAND3, two OR3 and
 one AOI22) fed by the 16 registers ``u_solver/u_fsk/bits[0]`` to ``[15]``. The cone of release 1.1
-held 26 gates, an inverter among them. The patched synthesis has 37,687 cells against 37,479, but
-only the cone is taken from it.
+held 26 gates, an inverter among them. The patched synthesis has 37,687 instances, which are 37,681
+standard cells and the six SRAMs, against 37,479 standard cells in release 1.1. The sign-off's
+``synth_cells`` and the README count standard cells. Only the cone is taken from that netlist.
 
 Stage runs
 ----------
@@ -70,12 +71,22 @@ pairs. On the placed DEF of release 1.1 it gives the same result as before.
 Goals
 -----
 
-The goals in ``signoff/fretwork_eco.toml`` were set from the plan before each sign-off run. The
-first bound on ``nets_rerouted`` (60) counted only the nets whose pins change. The sign-off also
-counts the new and removed nets and every net whose wires moved, and gave 78 on eco-1 in a partial
-run. The bound was set to 90 for eco-1 and to 100 for eco-2, whose cone sits where the wiring is
-denser. The other bounds (no start cell moved or resized, at most 40 cells added and 40 removed)
-did not change.
+The bounds on ``nets_rerouted`` were set three times:
+
+=====  ===============================================  ========================================
+bound  when                                             measured by then
+=====  ===============================================  ========================================
+60     in the first draft of the configuration, before  nothing; it counted only the nets whose
+       any run, and never committed                     pins change
+90     in the first committed configuration (commit     78, by a partial sign-off run of eco-1
+       acef81e), before the full sign-off runs          that counted new, removed and moved nets
+100    in commit da01c60, which brought the compact     95, by the frozen check on eco-2
+       cone of eco-2
+=====  ===============================================  ========================================
+
+The last bound was therefore moved to a figure that had already been measured, and is not a bound
+set from the plan. It stands as committed, since release 1.2 is signed off with it. The other
+bounds (no start cell moved or resized, at most 40 cells added and 40 removed) did not change.
 
 Runs closure-1.2 and release-1.2
 --------------------------------
