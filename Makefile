@@ -370,7 +370,16 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-# Release 1.2 follows as an ECO on the same build's layout; ECO_SIGNOFF_FLAGS sets its run apart.
-signoff: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork
+# make signoff signs off the newest release, 1.3, and builds what it starts from. make signoff-all runs every
+# release's sign-off in turn on one build: release 1.1, then its ECO 1.2, then 1.3. ECO_SIGNOFF_FLAGS and
+# SPARE_SIGNOFF_FLAGS set the runs of 1.2 and 1.3 apart.
+.PHONY: signoff signoff-all signoff-base
+signoff: signoff-spares
+
+signoff-all:
+	$(MAKE) signoff-base
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-spares
+
+signoff-base: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork
