@@ -11,7 +11,10 @@ reviewer's own. That review found no fault with a failing case, and its points a
 The plan of the release 1.2 ECO (specification, *ECO of release 1.2*) was reviewed in the same way,
 with the release 1.1 netlist, the patched synthesis and the extracted cone at hand. A first draft of
 the ECO stage had already been run once on the layout, so the review read it too. Its findings are
-E-1 to E-5, and all were fixed before the ECO's sign-off.
+E-1 to E-5, and all were fixed before the ECO's sign-off. The plan of release 1.3 (specification,
+*Spare cells and fill of release 1.3*) was reviewed before its stages first ran, with the release
+1.2 layout at hand for measurements. Its findings are P-1 to P-8, four of them serious, and each
+changed the plan.
 
 Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
 
@@ -200,3 +203,63 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - minor
      - Comment corrected.
      - frozen check of the ECO's sign-off (the list of removed cells)
+   * - P-1
+     - The frozen clock-tree check counts every cell with a clock pin as a sink, so the 48 spare
+       flops and 48 spare clock gates show as 96 added sinks although their clocks are tied low.
+       The plan allowed no exception.
+     - serious
+     - The configuration lists ``spare_*`` under ``except`` with its reason, and nothing else.
+     - frozen check of release 1.3's sign-off
+   * - P-2
+     - In release 1.2, 15,889 of the 34,209 Metal1 signal segments cross a fill cell, over 24% of
+       the fill area. The legalizer does not see wires, so a spare can land under a held wire and
+       short to it, or force a neighbour to reroute.
+     - serious
+     - The planner places spares only on fill sites whose span, widened by 0.42 um, holds no
+       signal Metal1 or Via1 shape, and prefers sites with Metal2 free above the input pins. Each
+       centre has 222 to 790 such sites within 30 um, against 163 that a group needs.
+     - spare stage (route violations, nets rerouted) and the frozen check
+   * - P-3
+     - Activ needs 148,700 um2 of fill in about 382,000 um2 of free area. The kit's 3.4 um tile at
+       1.6 um spacing gives 34.87%, under the 35% minimum, and GatPoly fill with its 1.1 um
+       spacing to Activ fill lowers that further.
+     - serious
+     - Activ fill uses 5 um squares at 1 um spacing (about 37%). No GatPoly fill is drawn, since
+       GatPoly is at 21% against 15% and has no window rule.
+     - the kit's density rules on the filled GDS
+   * - P-4
+     - The plan gave no fill shapes for Metal2 and Metal3. With the kit's 5 by 2 um fill tile at
+       1.2 um spacing, sample windows in the lane band reach only 13 to 20% on Metal2, and the
+       global figure would stay far under 35%.
+     - serious
+     - Metal fill runs in several passes from 5 um squares down to 1 um strips at 0.42 um spacing.
+       Every layer's global and window figures are measured and recorded.
+     - the kit's density rules on the filled GDS
+   * - P-5
+     - 1,008 cells are 2.7% of 37,681, not 2.0%; 37,681 was not explained; the rows cover 1.75 mm2,
+       not 1.9 mm2.
+     - minor
+     - The plan gives 2.0% for the 768 spares and 2.7% with the ties, names 37,681 as the standard
+       cells of the patched synthesis, and uses 1.75 mm2.
+     - none
+   * - P-6
+     - The 250 um distance bound had no metric and no start grid. From an 8 by 6 grid the largest
+       distance is 179 um straight and 248 um Manhattan; from a 12 by 4 grid it is 282 um
+       Manhattan.
+     - minor
+     - The plan fixes the 8 by 6 start grid and the Manhattan metric, and the bound is 300 um to
+       allow for each group's spread around its centre.
+     - spare check on the 1.3 layout
+   * - P-7
+     - The spliced DEF carries no dont_touch, so a database read back from it loses the attribute.
+     - minor
+     - The stage sets dont_touch on the final database and reports the count, which the spare check
+       holds to 1,008.
+     - spare check on the 1.3 layout
+   * - P-8
+     - Fill drawn only into the streamed GDS is lost when a later fix streams the database again,
+       and the frozen check cannot show that the base layers' fill stayed the same.
+     - minor
+     - The fill script writes the fill as a layout of its own, which the build merges and a fix
+       clears and refills. A checksum of its Activ layer shows the base fill unchanged.
+     - fill script's region mode, shown once on the design

@@ -633,7 +633,7 @@ moved, nets rerouted) to goals set from this plan.
 Spare cells and fill of release 1.3
 -----------------------------------
 
-Release 1.3 adds spare cells and Activ, GatPoly and metal fill to the routed database of release 1.2.
+Release 1.3 adds spare cells and Activ and metal fill to the routed database of release 1.2.
 The function, the synthesis, the ports, the outline, the placement of every existing cell and the
 clock tree stay those of release 1.2, which stays signed off and is rebuilt from the same checkout.
 With spares in the base layers, a later fix can be made in the metal layers alone. Both additions
@@ -678,20 +678,27 @@ uses the flop moves its clock pin to a leaf of the clock tree and its reset to t
 synchronized reset.
 
 Count and spread. We place 48 groups, 768 spare cells and 240 tie cells, so that 1,008 cells are
-added. That is 2.0% of the 37,681 cells of the synthesis. The group centres come from the
-registers of the release 1.2 layout. The centres are the 48 means of a weighted k-means clustering
-of the flop locations, started from a fixed grid, so that groups are denser where the logic is
-dense. Flops of the solver (its FSK decoder included), the report queue, the APB registers and the
+added. The spares are 2.0% of the 37,681 standard cells of the patched synthesis, and 2.7% with
+the ties. The group centres come from the registers of the release 1.2 layout. The centres are the
+48 means of a weighted k-means clustering of the flop locations, started from a grid of 8 by 6 over
+the core, so that groups are denser where the logic is dense. Flops of the solver (its FSK decoder included), the report queue, the APB registers and the
 lanes count twice, because those units are the likeliest to take a fix. A centre that falls outside
 the placement rows (over an SRAM or its halo, in the central channel or a corridor) is moved to the
 nearest row. The row channels under the upper SRAMs hold rows and the slices, and may take a group.
-The planner states the largest and the mean distance from any flop to its nearest group centre. We
-expect the largest to be under 250 um, since the rows cover about 1.9 mm2, about 0.04 mm2 a group.
+The planner states the largest and the mean Manhattan distance from any flop to its nearest group,
+since that is the length of wire a fix needs. The rows cover about 1.75 mm2, about 0.036 mm2 a
+group. The clustering alone gives about 250 um as the largest distance, so the bound is 300 um,
+which leaves room for a group's spread around its centre.
 
-Placement. Fill cells are removed and every existing cell is locked. A group's cells start at its
-centre and are legalized onto free sites, with the tie cells among them, then fill is placed again.
-No existing cell moves or changes size. Every spare and tie cell is marked dont_touch in the
-database.
+Placement. A spare can only take sites that fill cells hold now, and about a quarter of that area
+lies under signal wires on Metal1, which the router drew over the fill cells and which are held.
+The planner therefore lists the free sites whose span, widened by the Metal1 spacing of 0.42 um,
+holds no signal Metal1 or Via1 shape, and places each group's cells on such sites nearest its
+centre, with the tie cells among them. It also prefers sites where the cell's input pins have
+Metal2 free above them, for pin access. Fill cells are removed, every existing cell is locked, the
+spares are placed where the planner put them and checked for legality, then fill is placed again.
+No existing cell moves or changes size. Every spare and tie cell is marked dont_touch on the final
+database, which is read back from a DEF that has no such attribute, and the stage counts them.
 
 Routing. Only the tie nets are new, and only they are routed. The wiring of every other net is
 held: in a scratch session read from the DEF, each routed net becomes a special net whose wires are
@@ -701,22 +708,34 @@ some tie net cannot be routed in this way, the neighbours it needs are counted a
 run record. Antennas are checked on the result. Hold and slew repair has no work, since no used
 net changes, but the report of both runs as in every stage.
 
-Fill. The fill is drawn in the GDS alone, as shapes in the design's top cell, after the database is
-streamed. The sign-off's DRC reads that GDS.
+Fill. The fill is drawn in the GDS alone, after the database is streamed. The fill script writes it
+as a layout of its own (``fill.gds``), and the build merges those shapes flat into the design's top
+cell. The sign-off's DRC reads the merged GDS. A later fix that streams the database again merges
+the same fill file, or one that the script has cleared and refilled around the fix. A checksum of
+its Activ layer shows that the base layers' fill is unchanged.
 
 ===========  ==========================================================================
 layer        where
 ===========  ==========================================================================
 Activ        outside every cell instance (fill cells included) and macro, so that no
-             device layer lies over a cell: the die margin, the corridors, the central
-             channel and the SRAM halos
-GatPoly      in the same free area as Activ, clear of the Activ fill
-Metal1-5     wherever the layer is free, at the kit's fill spacing from every shape of
-             the layer, cell shapes, pins and supply included; Metal1 to Metal4 not over
-             the SRAMs, which block them
+             device layer lies over a cell, 1.1 um clear of their edges: the die margin,
+             the corridors, the central channel and the SRAM halos. Squares of 5 um at
+             1 um spacing
+GatPoly      none (see below)
+Metal1-5     wherever the layer is free, at the kit's fill spacing of 0.42 um from every
+             shape of the layer, cell shapes, pins and supply included; Metal1 to Metal4
+             not over the SRAMs, which block them. Several passes, from 5 um squares down
+             to strips 1 um wide, so that the narrow gaps between wires are filled too
 TopMetal1    between the supply straps and ring, at the kit's spacing
 TopMetal2    none, since it belongs to the chip
 ===========  ==========================================================================
+
+Activ is the tight layer. It needs about 148,700 um2 more to reach 35% of the die, in about
+382,000 um2 of free area once the 1.1 um keep-out is taken. The kit's own 3.4 um tile at 1.6 um
+spacing reaches only 34.9%, and 5 um squares at 1 um spacing reach about 37%. GatPoly is at 21%
+against its minimum of 15% and has no window rule, and each GatPoly fill shape would have to keep
+1.1 um from the Activ fill, so we draw no GatPoly fill. Metal2 and Metal3 are the tight metal
+layers, at 16% and 19% without fill. The fill's figures for every layer are in the run record.
 
 Fill keeps 1 um from the die edge, so that the chip's own shapes can abut the block. The shapes and
 spacings follow the kit's fill rules. The targets are the kit's density rules on each layer that
@@ -734,10 +753,13 @@ the change on the worst setup and hold paths at both corners. Setup and hold mus
 
 Checks of 1.3. The sign-off configuration of release 1.3 includes the locked limits, proves the
 layout against release 1.2's synthesis, and keeps ports, pins, pin order, outline, placement and the
-clock tree of release 1.2's final DEF, with no exception. Its goals are no cell moved, resized or
+clock tree of release 1.2's final DEF. The frozen clock tree counts every cell with a clock pin as a
+sink, so the 48 spare flops and 48 spare clock gates are its only exception (``spare_*``), although
+their clock pins are tied low and off the tree. Its goals are no cell moved, resized or
 removed, exactly the 1,008 planned cells added, and no more nets rerouted than the 240 tie nets. A
 spare check of the project's own holds each group's cells to the plan, every spare input to a tie
-net, every spare output to no net, and the flop-to-group distance to 250 um.
+net, every spare output to no net, the dont_touch count of the final database to 1,008, and the
+Manhattan distance from every flop to its nearest group to 300 um.
 
 The project's other checks run on the 1.3 layout as on release 1.2. The scan flush shifts the same
 8 chains, which hold no spare flop. The four-state reset check reads every control output after

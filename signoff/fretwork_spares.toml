@@ -108,6 +108,9 @@ extra_rules = false
 [frozen]
 start = "build/eco/build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The clock tree counts every cell with a clock pin as a sink, so the spare flops and clock gates show as added
+# sinks, although their clock pins are tied low and off the tree.
+except = ["spare_*"]
 reason = "release 1.3 adds spare cells and their tie cells beside the release 1.2 layout and moves nothing"
 
 # TARGETS OF RELEASE 1.3
