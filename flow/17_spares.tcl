@@ -7,12 +7,24 @@ source $checkpoints/spare_plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SPARES
-# dont_touch does not survive the DEF, so it is set again on every spare and tie cell, and counted.
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]]} { $inst setDoNotTouch 1 }
+# DONT_TOUCH
+# The attribute does not survive the DEF, so it is set again on the cells and nets that had it in the placement
+# session, and the spares and tie cells among them are counted.
+source $checkpoints/spare_dont_touch.tcl
+foreach name $dont_touch_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "dont_touch cell $name is not in the spliced layout" }
+  $inst setDoNotTouch 1
 }
-set dont_touch [llength [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]]
+foreach name $dont_touch_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "dont_touch net $name is not in the spliced layout" }
+  $net setDoNotTouch 1
+}
+set dont_touch 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match spare_g* [$inst getName]]} { incr dont_touch }
+}
 
 # Spread: the farthest cell of each group from the group's centre, as a wire would run.
 set centres [dict create]
@@ -66,6 +78,7 @@ read_spef $checkpoints/final.spef
 
 report_stage 17_spares [list "route_violations $violations" "antenna_nets $antennas" "wiring_faults $wiring" \
   "spare_cells_added $added" "spare_cells $added_spares" "spare_ties $added_ties" "spare_dont_touch $dont_touch" \
+  "dont_touch_cells [llength $dont_touch_insts]" "dont_touch_nets [llength $dont_touch_nets]" \
   "spare_cells_removed $removed" "spare_cells_resized $resized" "spare_cells_moved $moved" \
   "spare_nets_rerouted $rerouted" "spare_tie_nets_routed $rerouted_ties" "spare_held_nets_changed $changed" \
   [format "spare_group_spread_um %.1f" $spread] [format "spare_distance_largest_um %.1f" $spare_distance_largest] \

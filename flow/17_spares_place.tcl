@@ -108,5 +108,21 @@ global_connect
 filler_placement $fill_cells
 check_placement
 
+# DONT_TOUCH
+# The DEF that the final session reads carries no dont_touch, so the cells and nets that have it, the spares and
+# the SRAM clock branch among them, are listed for that session.
+set dont_touch_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { lappend dont_touch_insts [$inst getName] }
+}
+set dont_touch_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { lappend dont_touch_nets [$net getName] }
+}
+set handle [open $checkpoints/spare_dont_touch.tcl w]
+puts $handle [list set dont_touch_insts $dont_touch_insts]
+puts $handle [list set dont_touch_nets $dont_touch_nets]
+close $handle
+
 write_db $checkpoints/17_spares_place.odb
 write_def $checkpoints/spares_placed.def

@@ -25,7 +25,7 @@ $(FLOW_DIR)/spare_plan.tcl: $(FLOW_DIR)/spare_start.def scripts/spare_plan.py
 # Placement, then the tie nets routed in a scratch session that holds every other net's wires, spliced into the
 # placed DEF and read back for the checks and hand-off files.
 $(FLOW_DIR)/17_spares_place.odb: $(FLOW_DIR)/spare_start.odb $(FLOW_DIR)/spare_plan.tcl
-$(FLOW_DIR)/spares_placed.def: $(FLOW_DIR)/17_spares_place.odb
+$(FLOW_DIR)/spares_placed.def $(FLOW_DIR)/spare_dont_touch.tcl: $(FLOW_DIR)/17_spares_place.odb
 	test -f $@
 $(FLOW_DIR)/spares_routed.def: $(FLOW_DIR)/spares_placed.def flow/17_spares_route.tcl $(FLOW_COMMON)
 	start=$$(date +%s); $(ROUTER) flow/17_spares_route.tcl > $(FLOW_DIR)/17_spares_route.log 2>&1 \
@@ -35,8 +35,8 @@ $(FLOW_DIR)/spares_routed.def: $(FLOW_DIR)/spares_placed.def flow/17_spares_rout
 $(FLOW_DIR)/spares_spliced.def: $(FLOW_DIR)/spares_routed.def scripts/spare_route.py
 	python3 scripts/spare_route.py splice --placed $(FLOW_DIR)/spares_placed.def --routed $< --output $@
 $(FLOW_DIR)/17_spares_load.odb: $(FLOW_DIR)/spares_spliced.def
-$(FLOW_DIR)/17_spares.odb: $(FLOW_DIR)/17_spares_load.odb $(FLOW_DIR)/spare_start.def $(CHAIN_REPORT) \
-  scripts/spare_route.py flow/stage_report.tcl
+$(FLOW_DIR)/17_spares.odb: $(FLOW_DIR)/17_spares_load.odb $(FLOW_DIR)/spare_dont_touch.tcl \
+  $(FLOW_DIR)/spare_start.def $(CHAIN_REPORT) scripts/spare_route.py flow/stage_report.tcl
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/17_spares.odb
 	cp $< $@
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/17_spares.odb
