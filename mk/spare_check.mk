@@ -1,1 +1,53 @@
 # SPARE CHECK
+# Groups, ties, open outputs, spare flops and clock gates off the tree and the chains, and the distance from every
+# flop to its nearest group, all read from the final layout.
+SPARE_CHECK_DIR := $(CHECKS)/spares
+SPARE_CHECK := python3 scripts/check_spares.py
+SPARE_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SPARE_CASES := floating_input output_on_net missing_cell tie_overload flop_on_clock
+SPARE_LIMITS := distance_limit spread_limit
+
+.PHONY: spare-check test-spare-check
+
+spare-check: $(SPARE_CHECK_DIR)/passed
+
+$(SPARE_CHECK_DIR)/passed: $(FLOW_DIR)/final.def scripts/check_spares.py
+	mkdir -p $(@D)
+	$(SPARE_CHECK) check --def $< --lef $(SPARE_CELL_LEF) > $(@D)/report.txt; status=$$?; cat $(@D)/report.txt; \
+	  test $$status -eq 0
+	touch $@
+
+test-spare-check: $(SPARE_CHECK_DIR)/passed $(SPARE_CASES:%=$(SPARE_CHECK_DIR)/%/rejected) \
+  $(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected)
+
+# Each bad layout is the final one with one change, made at run time, and must fail on the lines named and on no
+# other. A spare flop's clock moved onto the tree leaves its tie too.
+FAILED_LINES = test "$$(grep "^FAIL" $(@D)/report.txt | cut -d: -f1 | sed 's/^FAIL  //' | paste -sd,)" = "$(SPARE_FAIL)"
+$(SPARE_CHECK_DIR)/floating_input/rejected: SPARE_FAIL := spare inputs
+$(SPARE_CHECK_DIR)/output_on_net/rejected: SPARE_FAIL := spare outputs
+$(SPARE_CHECK_DIR)/missing_cell/rejected: SPARE_FAIL := groups
+$(SPARE_CHECK_DIR)/tie_overload/rejected: SPARE_FAIL := tie nets
+$(SPARE_CHECK_DIR)/flop_on_clock/rejected: SPARE_FAIL := spare inputs,spare flops and clock gates
+
+$(SPARE_CASES:%=$(SPARE_CHECK_DIR)/%/rejected): $(SPARE_CHECK_DIR)/%/rejected: $(FLOW_DIR)/final.def \
+  scripts/check_spares.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SPARE_CHECK) bad-input $* --def $< --output $(@D)/final.def
+	$(SPARE_CHECK) check --def $(@D)/final.def --lef $(SPARE_CELL_LEF) > $(@D)/report.txt; test $$? -eq 1
+	grep "^FAIL" $(@D)/report.txt
+	$(FAILED_LINES)
+	rm $(@D)/final.def
+	touch $@
+
+# The good layout must fail at a flop distance and a group spread that no layout meets.
+$(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_LIMIT := --distance-limit 1
+$(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_FAIL := flop distance
+$(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_LIMIT := --spread-limit 0.1
+$(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_FAIL := group spread
+
+$(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected): $(FLOW_DIR)/final.def scripts/check_spares.py
+	mkdir -p $(@D)
+	$(SPARE_CHECK) check --def $< --lef $(SPARE_CELL_LEF) $(SPARE_LIMIT) > $(@D)/report.txt; test $$? -eq 1
+	grep "^FAIL" $(@D)/report.txt
+	$(FAILED_LINES)
+	touch $@
