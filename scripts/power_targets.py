@@ -11,6 +11,7 @@ RUNS = ("workload", "idle", "quarter")
 BENCH_SCOPE = ("fretwork_tb", "dut")
 MIN_ANNOTATED = 0.95    # share of pins with activity of their own, as the sign-off power check asks
 CLOCK_TOLERANCE = 0.01  # root clock cycles in the dump against the window and the constraint's period
+TIED = "tied"           # the root of a clock pin that a tie cell drives
 
 
 class CheckError(Exception):
@@ -148,6 +149,8 @@ def evaluate(run, folder, corner):
         missing = int(re.search(r"^flop_clock_pins_without_activity (\d+)$", text, re.MULTILINE).group(1))
         if missing:
             raise CheckError(f"{missing} flop clock pins have no activity")
+        tied = int(re.search(r"^tied_flops (\d+)$", text, re.MULTILINE).group(1))
+        result["tied_flops"] = tied
         roots = re.findall(r"^root (\S+) period_ns (\S+) flops (\d+) gated (\d+) rising_edges (\S+)$",
                            text, re.MULTILINE)
         if not roots:
@@ -169,7 +172,8 @@ def evaluate(run, folder, corner):
             possible += int(port_flops) * counts[port]
         if flop_count == 0 or rising == 0:
             raise CheckError("no flop clock edges in the window")
-        result["gated_share"] = gated / flop_count
+        # Flops with a tied clock are flops not behind a clock gate.
+        result["gated_share"] = gated / (flop_count + tied)
         result["removed_share"] = 1 - rising / possible
 
     def gate_table():
@@ -181,19 +185,24 @@ def evaluate(run, folder, corner):
         if not gates:
             raise CheckError(f"{run}.gates.tsv names no clock gate")
         result["gates"] = len(gates)
-        result["unit_gates"] = sum(1 for gate in gates if gate[1] == 0)
+        result["tied_gates"] = sum(1 for gate in gates if gate[2] == TIED)
+        result["unit_gates"] = sum(1 for gate in gates if gate[1] == 0 and gate[2] != TIED)
         return gates
 
     def place(level, root):
         return f"a unit gate on {root}" if level == 0 else f"below a unit gate on {root}"
 
-    # Only the trunk and the SRAM branch, which no gate drives, may toggle with the pen absent.
+    # Only the trunk and the SRAM branch, which no gate drives, may toggle with the pen absent. A gate with a
+    # tied clock is still.
     def still_gates():
         gates = gate_table()
-        counts, codes = dump_changes(folder / f"{run}.vcd", {gate[4] for gate in gates}, (b"0", b"1", b"x", b"z"))
+        counts, codes = dump_changes(folder / f"{run}.vcd", {gate[4] for gate in gates if gate[2] != TIED},
+                                     (b"0", b"1", b"x", b"z"))
         still = 0
         for gate, level, root, clock, gated, edges, origin in gates:
-            if gated not in codes:
+            if root == TIED:
+                still += 1
+            elif gated not in codes:
                 problems.append(f"clock gate {gate} has no output net {gated} in {run}.vcd")
             elif counts[gated]:
                 problems.append(f"clock gate {gate} ({place(level, root)}) changes {counts[gated]} times in the window")
@@ -212,6 +221,8 @@ def evaluate(run, folder, corner):
         edges.update({gate[4]: gate[5] for gate in gates})
         shutting = judged = 0
         for gate, level, root, clock, gated, gated_edges, origin in gates:
+            if root == TIED:
+                continue
             if origin != "vcd":
                 problems.append(f"clock gate {gate} has no activity from the dump at its output ({origin})")
             elif clock not in edges:
@@ -256,13 +267,17 @@ def check(arguments):
         results[run], found = evaluate(run, folder, corner)
         problems += [f"{run}: {problem}" for problem in found]
 
+    # The tied column is printed only where spare flops are, so that the tables of earlier releases are rebuilt
+    # unchanged.
+    tied = max(result.get("tied_flops") or 0 for result in results.values())
     lines = [f"Standard-cell power at {corner}, final netlist with extracted parasitics and propagated clocks, "
              "each run in its own window",
              "",
              f"{'run':<9} {'window_ns':>13} {'internal':>9} {'switching':>9} {'leakage':>8} {'cells':>8} "
-             f"{'clock':>7} {'registers':>9} {'logic':>7} {'macros':>7} {'gated':>6} {'removed':>7}",
+             f"{'clock':>7} {'registers':>9} {'logic':>7} {'macros':>7} {'gated':>6} {'removed':>7}"
+             + (f" {'tied':>6}" if tied else ""),
              f"{'':<9} {'':>13} {'mW':>9} {'mW':>9} {'mW':>8} {'mW':>8} {'mW':>7} {'mW':>9} {'mW':>7} {'mW':>7} "
-             f"{'flops':>6} {'edges':>7}"]
+             f"{'flops':>6} {'edges':>7}" + (f" {'flops':>6}" if tied else "")]
     for run, result in results.items():
         window = result.get("window_ns")
         lines.append(f"{run:<9} {'%d-%d' % window if window else 'n/a':>13} "
@@ -275,7 +290,8 @@ def check(arguments):
                      f"{number(result.get('logic_mw'), '.3f'):>7} "
                      f"{number(result.get('macro_mw'), '.3f'):>7} "
                      f"{number(result.get('gated_share'), '.1%'):>6} "
-                     f"{number(result.get('removed_share'), '.1%'):>7}")
+                     f"{number(result.get('removed_share'), '.1%'):>7}"
+                     + (f" {number(result.get('tied_flops'), 'd'):>6}" if tied else ""))
     lines.append("")
 
     # TARGETS
@@ -296,22 +312,26 @@ def check(arguments):
     else:
         lowest = min(shares) * 100
         verdicts.append((lowest >= arguments.gated_min,
-                         f"flops behind clock gates: {lowest:.1f}% in every run (target {arguments.gated_min:g}%)"))
+                         f"flops behind clock gates: {lowest:.1f}% in every run (target {arguments.gated_min:g}%)"
+                         + (f", the {tied} spare flops with a tied clock counted as not gated" if tied else "")))
     idle = results["idle"]
     if "gates" not in idle:
         verdicts.append((False, "clock gates with the pen absent: not checked"))
     else:
+        below = idle["gates"] - idle["unit_gates"] - idle["tied_gates"]
+        kinds = (f"{idle['unit_gates']} unit gates, {below} below them and {idle['tied_gates']} spare gates with a "
+                 "tied clock" if idle["tied_gates"] else f"{idle['unit_gates']} unit gates and {below} below them")
         verdicts.append((idle["gates_still"] == idle["gates"],
-                         f"clock gates with the pen absent: {idle['gates_still']} of {idle['gates']} still "
-                         f"({idle['unit_gates']} unit gates and {idle['gates'] - idle['unit_gates']} below them)"))
+                         f"clock gates with the pen absent: {idle['gates_still']} of {idle['gates']} still ({kinds})"))
     loaded = results["workload"]
     if "gates_judged" not in loaded:
         verdicts.append((False, "clock gates at full load: not checked"))
     else:
+        still = loaded["gates"] - loaded["gates_judged"]
         verdicts.append((loaded["gates_shutting"] == loaded["gates_judged"],
                          f"clock gates at full load: {loaded['gates_shutting']} of {loaded['gates_judged']} with a "
-                         f"running clock shut at times ({loaded['gates'] - loaded['gates_judged']} more had a still "
-                         "clock)"))
+                         f"running clock shut at times ({still} more had a still clock"
+                         + (f", {loaded['tied_gates']} of them tied)" if loaded["tied_gates"] else ")")))
     lines += [f"{'PASS' if passed else 'FAIL'}  {text}" for passed, text in verdicts]
     lines += [f"FAIL  {problem}" for problem in problems]
 

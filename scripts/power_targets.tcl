@@ -2,6 +2,8 @@ source flow/config.tcl
 set run $::env(POWER_RUN)
 set power_dir $::env(POWER_DIR)
 set clock_gate_cell sg13g2_slgcp_1
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set spare_pattern spare_*
 set bench_scope fretwork_tb/dut
 
 # ROUTED BLOCK AT THE SLOW CORNER
@@ -55,10 +57,11 @@ report_power -digits 6 -instances [get_cells -filter "ref_name == $sram_master" 
 # CLOCK TRACE
 # Walks a clock net up to its port and counts the clock gates on the way. It also names the net that the
 # nearest gate drives, or the port where there is none. Buffers, inverters and delay cells are passed; any
-# other driver stops the check, because the share of gated flops would then be a guess.
+# other driver stops the check, because the share of gated flops would then be a guess. A tie cell ends the
+# walk at the root "tied", which only spare cells may have.
 set clock_trace [dict create]
 proc trace_clock {net} {
-  global clock_trace clock_gate_cell
+  global clock_trace clock_gate_cell tie_cells
   set name [get_full_name $net]
   if {[dict exists $clock_trace $name]} {
     return [dict get $clock_trace $name]
@@ -73,6 +76,11 @@ proc trace_clock {net} {
   } else {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
+    if {$master in $tie_cells} {
+      set result [list 0 tied $name]
+      dict set clock_trace $name $result
+      return $result
+    }
     if {$master eq $clock_gate_cell} {
       set inputs [get_pins -of_objects $cell -filter "name == CLK"]
     } else {
@@ -107,16 +115,25 @@ foreach clock [all_clocks] {
 
 # FLOPS
 # Flops on an ungated branch take the constraint's clock activity in place of the dump's, which is the same
-# count of edges.
+# count of edges. A spare flop's clock is tied, so it is counted apart and has no edges.
 set flop_table [open $power_dir/$run.flops.tsv w]
 puts $flop_table "flop\troot\tgates\trising_edges"
 set without_activity 0
+set tied_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $sram_master} {
     continue
   }
-  lassign [trace_clock [get_nets -of_objects $pin]] gates root
+  lassign [trace_clock [get_nets -of_objects $pin]] gates root source
+  if {$root eq "tied"} {
+    if {![string match $spare_pattern [get_full_name $cell]]} {
+      error "[get_full_name $cell] is no spare cell, but its clock pin is tied by net $source"
+    }
+    incr tied_flops
+    puts $flop_table "[get_full_name $cell]\ttied\t0\t0.0"
+    continue
+  }
   lassign [get_property $pin activity] density duty origin
   if {$origin ni {vcd clock}} {
     incr without_activity
@@ -134,11 +151,18 @@ close $flop_table
 
 # CLOCK GATES
 # Each gate's output net and the net of the clock that it gates, with the count of gates above it, its root
-# and the rising edges at its output.
+# and the rising edges at its output. A spare gate's clock is tied and its output open.
 set gate_table [open $power_dir/$run.gates.tsv w]
 puts $gate_table "gate\tlevel\troot\tclock_net\tgated_net\trising_edges\torigin"
 foreach cell [get_cells -filter "ref_name == $clock_gate_cell" *] {
   lassign [trace_clock [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]] level root clock_net
+  if {$root eq "tied"} {
+    if {![string match $spare_pattern [get_full_name $cell]]} {
+      error "clock gate [get_full_name $cell] is no spare cell, but its clock pin is tied by net $clock_net"
+    }
+    puts $gate_table [join [list [get_full_name $cell] 0 tied $clock_net - 0.0 tied] \t]
+    continue
+  }
   set output [get_pins -of_objects $cell -filter "name == GCLK"]
   lassign [get_property $output activity] density duty origin
   set edges [format %.1f [expr {$density * $window_s / 2.0}]]
@@ -148,6 +172,7 @@ foreach cell [get_cells -filter "ref_name == $clock_gate_cell" *] {
 close $gate_table
 
 puts $summary "flop_clock_pins_without_activity $without_activity"
+puts $summary "tied_flops $tied_flops"
 dict for {port period} $root_period {
   puts $summary [format "root %s period_ns %s flops %d gated %d rising_edges %.1f" $port $period \
     [dict get $flops $port] [dict get $gated $port] [dict get $rising $port]]
