@@ -1,9 +1,13 @@
 # SPARE CHECK
 # Groups, ties, open outputs, spare flops and clock gates off the tree and the chains, and the distance from every
-# flop to its nearest group, all read from the final layout.
+# flop to its nearest group, read from the final layout. The dont_touch count is the spare stage's, taken on the
+# final database, since the DEF does not carry the attribute.
 SPARE_CHECK_DIR := $(CHECKS)/spares
+SPARE_STAGE_REPORT := $(FLOW_DIR)/reports/17_spares.txt
 SPARE_CHECK := python3 scripts/check_spares.py
-SPARE_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+# Arguments: the layout, the stage report and further options. The report goes beside the target.
+SPARE_RUN = $(SPARE_CHECK) check --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --def $(1) --stage-report $(2) $(3) \
+  > $(@D)/report.txt
 SPARE_CASES := floating_input output_on_net missing_cell tie_overload flop_on_clock
 SPARE_LIMITS := distance_limit spread_limit
 
@@ -11,14 +15,13 @@ SPARE_LIMITS := distance_limit spread_limit
 
 spare-check: $(SPARE_CHECK_DIR)/passed
 
-$(SPARE_CHECK_DIR)/passed: $(FLOW_DIR)/final.def scripts/check_spares.py
+$(SPARE_CHECK_DIR)/passed: $(FLOW_DIR)/final.def $(SPARE_STAGE_REPORT) scripts/check_spares.py
 	mkdir -p $(@D)
-	$(SPARE_CHECK) check --def $< --lef $(SPARE_CELL_LEF) > $(@D)/report.txt; status=$$?; cat $(@D)/report.txt; \
-	  test $$status -eq 0
+	$(call SPARE_RUN,$<,$(SPARE_STAGE_REPORT)); status=$$?; cat $(@D)/report.txt; test $$status -eq 0
 	touch $@
 
 test-spare-check: $(SPARE_CHECK_DIR)/passed $(SPARE_CASES:%=$(SPARE_CHECK_DIR)/%/rejected) \
-  $(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected)
+  $(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected) $(SPARE_CHECK_DIR)/dont_touch/rejected
 
 # Each bad layout is the final one with one change, made at run time, and must fail on the lines named and on no
 # other. A spare flop's clock moved onto the tree leaves its tie too.
@@ -30,24 +33,35 @@ $(SPARE_CHECK_DIR)/tie_overload/rejected: SPARE_FAIL := tie nets
 $(SPARE_CHECK_DIR)/flop_on_clock/rejected: SPARE_FAIL := spare inputs,spare flops and clock gates
 
 $(SPARE_CASES:%=$(SPARE_CHECK_DIR)/%/rejected): $(SPARE_CHECK_DIR)/%/rejected: $(FLOW_DIR)/final.def \
-  scripts/check_spares.py
+  $(SPARE_STAGE_REPORT) scripts/check_spares.py
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SPARE_CHECK) bad-input $* --def $< --output $(@D)/final.def
-	$(SPARE_CHECK) check --def $(@D)/final.def --lef $(SPARE_CELL_LEF) > $(@D)/report.txt; test $$? -eq 1
+	$(call SPARE_RUN,$(@D)/final.def,$(SPARE_STAGE_REPORT)); test $$? -eq 1
 	grep "^FAIL" $(@D)/report.txt
 	$(FAILED_LINES)
 	rm $(@D)/final.def
 	touch $@
 
 # The good layout must fail at a flop distance and a group spread that no layout meets.
-$(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_LIMIT := --distance-limit 1
+$(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_LIMIT := --distance-limit 10
 $(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_FAIL := flop distance
-$(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_LIMIT := --spread-limit 0.1
+$(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_LIMIT := --spread-limit 1
 $(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_FAIL := group spread
 
-$(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected): $(FLOW_DIR)/final.def scripts/check_spares.py
+$(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected): $(FLOW_DIR)/final.def $(SPARE_STAGE_REPORT) scripts/check_spares.py
 	mkdir -p $(@D)
-	$(SPARE_CHECK) check --def $< --lef $(SPARE_CELL_LEF) $(SPARE_LIMIT) > $(@D)/report.txt; test $$? -eq 1
+	$(call SPARE_RUN,$<,$(SPARE_STAGE_REPORT),$(SPARE_LIMIT)); test $$? -eq 1
+	grep "^FAIL" $(@D)/report.txt
+	$(FAILED_LINES)
+	touch $@
+
+# One spare short of dont_touch in the stage's count.
+$(SPARE_CHECK_DIR)/dont_touch/rejected: SPARE_FAIL := dont_touch
+$(SPARE_CHECK_DIR)/dont_touch/rejected: $(FLOW_DIR)/final.def $(SPARE_STAGE_REPORT) scripts/check_spares.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed 's/^spare_dont_touch 1008$$/spare_dont_touch 1007/' $(SPARE_STAGE_REPORT) > $(@D)/17_spares.txt
+	! cmp -s $(SPARE_STAGE_REPORT) $(@D)/17_spares.txt
+	$(call SPARE_RUN,$<,$(@D)/17_spares.txt); test $$? -eq 1
 	grep "^FAIL" $(@D)/report.txt
 	$(FAILED_LINES)
 	touch $@

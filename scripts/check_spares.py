@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
@@ -15,9 +14,10 @@ TIES = 5
 TIE_MASTER = "sg13g2_tielo"
 TIE_PIN = "L_LO"
 MAX_TIE_LOADS = 8             # the library's fanout limit
-DISTANCE_LIMIT_UM = 250.0     # any flop to its nearest group's place
-# A group's share of the rows is about 0.04 mm2, a square of 200 um, so its cells stay within half of that.
-SPREAD_LIMIT_UM = 100.0
+DISTANCE_LIMIT_UM = 300.0     # Manhattan, from any flop to its nearest group
+# The clustering alone leaves about 250 um as the largest distance, and the rest of the bound is for the spread.
+SPREAD_LIMIT_UM = 50.0
+DONT_TOUCH = "spare_dont_touch"  # the spare stage's count on the final database
 FUNCTIONAL_FLOP = re.compile(r"sg13g2_sdfrbpq_\w+$")
 SHOWN = 6                     # problems named in one line
 
@@ -163,6 +163,10 @@ def read_def(path):
     return layout
 
 
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
 def centre(layout, cells, name):
     component = layout["components"][name]
     x, y, orient = component["place"]
@@ -206,6 +210,17 @@ def check(arguments):
     verdicts.append((not problems, f"groups: {found:,} of {len(planned):,} planned cells in {GROUPS} groups of "
                                    f"{len(SPARE_MASTERS)} spares and {TIES} ties"
                                    + (f", {listed(problems)}" if problems else ", all placed")))
+
+    # DONT_TOUCH
+    # The DEF carries no dont_touch, so the count is the one that the spare stage took on the final database.
+    try:
+        counts = re.findall(rf"^{DONT_TOUCH} (\d+)\s*$", "".join(read_lines(arguments.stage_report)), re.MULTILINE)
+        if len(counts) != 1:
+            raise CheckError(f"{arguments.stage_report} has {len(counts)} {DONT_TOUCH} lines, not one")
+        verdicts.append((int(counts[0]) == len(planned), f"dont_touch: {int(counts[0]):,} cells of the final "
+                                                         f"database, where {len(planned):,} are planned"))
+    except CheckError as error:
+        verdicts.append((False, f"dont_touch: {error}"))
 
     present = {name: planned[name] for name in planned if name in components
                and components[name]["master"] == planned[name][1]}
@@ -301,7 +316,7 @@ def check(arguments):
             members.setdefault(group, []).append(centre(layout, cells, name))
     places = {group: (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
               for group, points in members.items()}
-    spreads = {group: max(math.dist(places[group], point) for point in points) for group, points in members.items()}
+    spreads = {group: max(manhattan(places[group], point) for point in points) for group, points in members.items()}
 
     # FLOP DISTANCE
     flop_names = sorted(name for name, component in components.items() if FUNCTIONAL_FLOP.match(component["master"])
@@ -317,7 +332,7 @@ def check(arguments):
         total = 0.0
         for name in flop_names:
             point = centre(layout, cells, name)
-            distance, group = min((math.dist(point, place), group) for group, place in places.items())
+            distance, group = min((manhattan(point, place), group) for group, place in places.items())
             served[group] += 1
             total += distance
             worst = max(worst, (distance, name, group))
@@ -441,6 +456,7 @@ def main():
     command = commands.add_parser("check", help="groups, ties, open outputs and distances")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--lef", required=True, help="the standard cells' LEF")
+    command.add_argument("--stage-report", required=True, help=f"the spare stage's figures, with {DONT_TOUCH}")
     command.add_argument("--distance-limit", type=float, default=DISTANCE_LIMIT_UM, help="um")
     command.add_argument("--spread-limit", type=float, default=SPREAD_LIMIT_UM, help="um")
     command = commands.add_parser("bad-input", help="a copy of a good layout with one fault")
