@@ -9,7 +9,7 @@ SPARE_CHECK := python3 scripts/check_spares.py
 SPARE_RUN = $(SPARE_CHECK) check --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --def $(1) --stage-report $(2) $(3) \
   > $(@D)/report.txt
 SPARE_CASES := floating_input output_on_net missing_cell tie_overload flop_on_clock
-SPARE_LIMITS := distance_limit spread_limit
+SPARE_LIMITS := distance_limit reach_limit
 
 .PHONY: spare-check test-spare-check
 
@@ -42,11 +42,11 @@ $(SPARE_CASES:%=$(SPARE_CHECK_DIR)/%/rejected): $(SPARE_CHECK_DIR)/%/rejected: $
 	rm $(@D)/final.def
 	touch $@
 
-# The good layout must fail at a flop distance and a group spread that no layout meets.
+# The good layout must fail at a flop distance and at a reach to a group's farthest cell that no layout meets.
 $(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_LIMIT := --distance-limit 10
 $(SPARE_CHECK_DIR)/distance_limit/rejected: SPARE_FAIL := flop distance
-$(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_LIMIT := --spread-limit 1
-$(SPARE_CHECK_DIR)/spread_limit/rejected: SPARE_FAIL := group spread
+$(SPARE_CHECK_DIR)/reach_limit/rejected: SPARE_LIMIT := --reach-limit 10
+$(SPARE_CHECK_DIR)/reach_limit/rejected: SPARE_FAIL := group spread
 
 $(SPARE_LIMITS:%=$(SPARE_CHECK_DIR)/%/rejected): $(FLOW_DIR)/final.def $(SPARE_STAGE_REPORT) scripts/check_spares.py
 	mkdir -p $(@D)

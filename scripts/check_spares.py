@@ -14,9 +14,9 @@ TIES = 5
 TIE_MASTER = "sg13g2_tielo"
 TIE_PIN = "L_LO"
 MAX_TIE_LOADS = 8             # the library's fanout limit
-DISTANCE_LIMIT_UM = 300.0     # Manhattan, from any flop to its nearest group
-# The clustering alone leaves about 250 um as the largest distance, and the rest of the bound is for the spread.
-SPREAD_LIMIT_UM = 50.0
+# Manhattan, from any flop to its nearest group. The clustering alone leaves about 250 um, and the rest is room
+# for the spread, so the farthest cell of that group is held to the same bound.
+DISTANCE_LIMIT_UM = 300.0
 DONT_TOUCH = "spare_dont_touch"  # the spare stage's count on the final database
 FUNCTIONAL_FLOP = re.compile(r"sg13g2_sdfrbpq_\w+$")
 SHOWN = 6                     # problems named in one line
@@ -329,6 +329,7 @@ def check(arguments):
                                 f"{plural(len(places), 'group')} placed, nothing to measure"))
     else:
         worst = (-1.0, None, None)
+        farthest = (-1.0, None, None)
         total = 0.0
         for name in flop_names:
             point = centre(layout, cells, name)
@@ -336,6 +337,7 @@ def check(arguments):
             served[group] += 1
             total += distance
             worst = max(worst, (distance, name, group))
+            farthest = max(farthest, (distance + spreads[group], name, group))
         distance, name, group = worst
         text = (f"flop distance: largest {distance:.1f} um from {name.replace(chr(92), '')} to g{group:02d}, "
                 f"mean {total / len(flop_names):.1f} um over {len(flop_names):,} flops and {len(places)} groups "
@@ -345,16 +347,17 @@ def check(arguments):
         verdicts.append((distance <= arguments.distance_limit and not unplaced, text))
 
     # GROUP SPREAD
-    if spreads:
+    # A flop's distance to its group's place plus that group's spread bounds the wire to any of its cells.
+    if spreads and flop_names:
         widest = max(spreads, key=spreads.get)
-        over = sorted(f"g{group:02d} {spread:.1f} um" for group, spread in spreads.items()
-                      if spread > arguments.spread_limit)
         mean = sum(spreads.values()) / len(spreads)
-        text = (f"group spread: largest {spreads[widest]:.1f} um in g{widest:02d}, mean {mean:.1f} um "
-                f"(limit {arguments.spread_limit:g} um)")
-        verdicts.append((not over, text + (f", over it {listed(over)}" if over else "")))
+        reach, name, group = farthest
+        verdicts.append((reach <= arguments.reach_limit,
+                         f"group spread: largest {spreads[widest]:.1f} um in g{widest:02d}, mean {mean:.1f} um, "
+                         f"so every cell of a flop's nearest group is within {reach:.1f} um of it (largest from "
+                         f"{name.replace(chr(92), '')} to g{group:02d}, limit {arguments.reach_limit:g} um)"))
     else:
-        verdicts.append((False, "group spread: no group placed"))
+        verdicts.append((False, "group spread: no group or flop placed"))
 
     lines = [f"{'PASS' if passed else 'FAIL'}  {text}" for passed, text in verdicts]
     lines += ["", f"{'group':<6} {'x_um':>8} {'y_um':>8} {'cells':>5} {'spread_um':>9} {'flops':>6}"]
@@ -375,18 +378,28 @@ def bad_input(arguments):
     nets = layout["nets"]
     first_group = tie_name(0, 0)[:-len("tie0")]
 
-    # Tie cells and their nets share names, so nets are looked up after the NETS line.
-    def net_line(name):
+    # Tie cells and their nets share names, so nets are looked up after the NETS line. A net's connections may
+    # run over several lines.
+    def connections(name):
         start = re.search(r"^NETS \d+ ;$", text, re.MULTILINE)
-        match = start and re.compile(rf"^\s*- {re.escape(name)} .*$", re.MULTILINE).search(text, start.end())
+        pattern = re.compile(rf"^\s*- {re.escape(name)}((?:\s+\( \S+ \S+ \))*)", re.MULTILINE)
+        match = start and pattern.search(text, start.end())
         if not match:
             raise CheckError(f"no net {name} in {arguments.def_file}")
-        return match
+        return match.start(1), match.end(1)
 
-    def replace_line(match, line):
-        if line == match.group(0):
-            raise CheckError(f"the case {arguments.case} found nothing to change on its line")
-        return text[:match.start()] + line + text[match.end():]
+    def remove_pin(net, instance, pin):
+        nonlocal text
+        start, end = connections(net)
+        block, count = re.subn(rf"\s+\( {re.escape(instance)} {re.escape(pin)} \)", "", text[start:end], count=1)
+        if count != 1:
+            raise CheckError(f"no pin {instance} {pin} on {net}")
+        text = text[:start] + block + text[end:]
+
+    def add_pin(net, instance, pin):
+        nonlocal text
+        start, end = connections(net)
+        text = text[:start] + f" ( {instance} {pin} )" + text[start:]
 
     ties = sorted((name for name in nets if name.startswith(first_group + "tie")))
     if not ties:
@@ -394,18 +407,14 @@ def bad_input(arguments):
 
     # A gate's input, so that the flop and clock gate check is not touched.
     if arguments.case == "floating_input":
-        name, pin = next((instance, pin) for tie in ties for instance, pin in nets[tie]["pins"]
-                         if instance.startswith(first_group + "nand2"))
-        match = net_line(next(tie for tie in ties if (name, pin) in nets[tie]["pins"]))
-        text = replace_line(match, match.group(0).replace(f" ( {name} {pin} )", "", 1))
+        tie, name, pin = next((tie, instance, pin) for tie in ties for instance, pin in nets[tie]["pins"]
+                              if instance.startswith(first_group + "nand2"))
+        remove_pin(tie, name, pin)
 
     elif arguments.case == "output_on_net":
         used = next(name for name, net in nets.items() if not name.startswith("spare_") and net["use"] == "SIGNAL"
                     and len(net["pins"]) >= 2 and all(instance != "PIN" for instance, pin in net["pins"]))
-        match = net_line(used)
-        line = match.group(0)
-        head = line.index(" ( ")
-        text = replace_line(match, f"{line[:head]} ( {first_group}inv_1 Y ){line[head:]}")
+        add_pin(used, first_group + "inv_1", "Y")
 
     # The cell goes with its connections, so that only the group is short.
     elif arguments.case == "missing_cell":
@@ -413,7 +422,10 @@ def bad_input(arguments):
         text, count = re.subn(rf"^\s*- {re.escape(name)} .*;\n", "", text, count=1, flags=re.MULTILINE)
         if count != 1:
             raise CheckError(f"no component {name} in {arguments.def_file}")
-        text = re.sub(rf" \( {re.escape(name)} \w+ \)", "", text)
+        for net_name, net in nets.items():
+            for instance, pin in net["pins"]:
+                if instance == name:
+                    remove_pin(net_name, instance, pin)
 
     # A clock pin that a later fix would move, moved onto the tree, so it fails both the inputs and this check.
     elif arguments.case == "flop_on_clock":
@@ -422,12 +434,8 @@ def bad_input(arguments):
         clock = next(name for name, net in nets.items() if net["use"] == "CLOCK" and any(
             pin == "CLK" and FUNCTIONAL_FLOP.match(layout["components"].get(instance, {}).get("master", ""))
             for instance, pin in net["pins"]))
-        match = net_line(tie)
-        text = replace_line(match, match.group(0).replace(f" ( {flop} CLK )", "", 1))
-        match = net_line(clock)
-        line = match.group(0)
-        head = line.index(" ( ")
-        text = replace_line(match, f"{line[:head]} ( {flop} CLK ){line[head:]}")
+        remove_pin(tie, flop, "CLK")
+        add_pin(clock, flop, "CLK")
 
     # With 37 inputs on five ties, some tie has 8 loads: one input of another tie moves onto it.
     elif arguments.case == "tie_overload":
@@ -436,13 +444,8 @@ def bad_input(arguments):
         instance, pin = next((instance, pin) for instance, pin in nets[donor]["pins"] if instance != donor)
         if len(nets[full]["pins"]) - 1 != MAX_TIE_LOADS:
             raise CheckError(f"{full} has {len(nets[full]['pins']) - 1} loads, so one more is not {MAX_TIE_LOADS + 1}")
-        moved = f" ( {instance} {pin} )"
-        match = net_line(donor)
-        text = replace_line(match, match.group(0).replace(moved, "", 1))
-        match = net_line(full)
-        line = match.group(0)
-        head = line.index(" ( ")
-        text = replace_line(match, line[:head] + moved + line[head:])
+        remove_pin(donor, instance, pin)
+        add_pin(full, instance, pin)
 
     if text == original:
         raise CheckError(f"the case {arguments.case} changed nothing in {arguments.def_file}")
@@ -458,7 +461,8 @@ def main():
     command.add_argument("--lef", required=True, help="the standard cells' LEF")
     command.add_argument("--stage-report", required=True, help=f"the spare stage's figures, with {DONT_TOUCH}")
     command.add_argument("--distance-limit", type=float, default=DISTANCE_LIMIT_UM, help="um")
-    command.add_argument("--spread-limit", type=float, default=SPREAD_LIMIT_UM, help="um")
+    command.add_argument("--reach-limit", type=float, default=DISTANCE_LIMIT_UM,
+                         help="um, from a flop to the farthest cell of its nearest group")
     command = commands.add_parser("bad-input", help="a copy of a good layout with one fault")
     command.add_argument("case", choices=("floating_input", "output_on_net", "missing_cell", "tie_overload",
                                           "flop_on_clock"))
