@@ -253,8 +253,14 @@ def check(args):
         if members and SYNCHRONIZER.search(members[-1].replace("\\", "")):
             faults.append(f"chain {chain} ends on the synchronizer flop {members[-1]}")
         stitched |= set(members)
-    if flops - stitched:
-        faults.append(f"{len(flops - stitched)} scan flops are on no chain")
+    # Spare flops of release 1.3 stay out of the chains, with their scan pins tied.
+    spares = {name for name in flops if name.startswith("spare_g")}
+    if flops - spares - stitched:
+        faults.append(f"{len(flops - spares - stitched)} scan flops are on no chain")
+    if spares & stitched:
+        faults.append(f"{len(spares & stitched)} spare flops are on a chain")
+    if spares:
+        notes.append(f"{len(spares)} spare flops, none on a chain")
     if any(master in PLAIN_FLOPS for master, _, _ in layout.components.values()):
         faults.append("flops remain that are not scan flops")
 
