@@ -694,11 +694,15 @@ Placement. A spare can only take sites that fill cells hold now, and about a qua
 lies under signal wires on Metal1, which the router drew over the fill cells and which are held.
 The planner therefore lists the free sites whose span, widened by the Metal1 spacing of 0.42 um,
 holds no signal Metal1 or Via1 shape, and places each group's cells on such sites nearest its
-centre, with the tie cells among them. It also prefers sites where the cell's input pins have
-Metal2 free above them, for pin access. Fill cells are removed, every existing cell is locked, the
-spares are placed where the planner put them and checked for legality, then fill is placed again.
-No existing cell moves or changes size. Every spare and tie cell is marked dont_touch on the final
-database, which is read back from a DEF that has no such attribute, and the stage counts them.
+centre, with the tie cells among them. Every tied pin must also have a way out: a Via1 that fits
+inside the pin, a free Metal2 track above it for 2 um, and a free Metal3 track across that stretch.
+Fill cells are removed, every existing cell is locked, the spares are placed where the planner put
+them and checked for legality, then fill is placed again. No legalizer runs, and no existing cell
+moves or changes size. The stage starts from the ECO's own checkpoint of release 1.2.
+
+Every spare and tie cell is marked dont_touch on the final database, which is read back from a DEF
+that has no such attribute. The stage also sets again the dont_touch of release 1.2's SRAM clock
+branch (7 cells and 114 nets), and reports the spares' count (1,008) apart from the total.
 
 Routing. Only the tie nets are new, and only they are routed. The wiring of every other net is
 held: in a scratch session read from the DEF, each routed net becomes a special net whose wires are
