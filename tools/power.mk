@@ -43,10 +43,11 @@ $(POWER_DIR)/%.activity.txt: $(POWER_DIR)/%.vcd scripts/power_targets.tcl flow/c
 	  || { tail -20 $(@D)/$*.router.log; exit 1; }
 
 # The check must fail when the pen-absent limit is 1% of full load, when the idle dump has lost its clock, on
-# the idle run of a netlist whose write-back unit gate is held open, and on the full-load run of one whose FSK
-# decoder unit gate is held open. The solver's unit gate hides the latter with the pen absent.
+# the idle run of a netlist whose write-back unit gate is held open, on the full-load run of one whose FSK
+# decoder unit gate is held open, and on a flop that is no spare with its clock pin on a tie cell. The solver's
+# unit gate hides the FSK gate with the pen absent.
 test-power-targets: $(POWER_DIR)/limit_1pct/rejected $(POWER_DIR)/no_clock/rejected $(POWER_DIR)/gate_open/rejected \
-  $(POWER_DIR)/fsk_gate_open/rejected
+  $(POWER_DIR)/fsk_gate_open/rejected $(POWER_DIR)/tied_clock/rejected
 
 $(POWER_DIR)/limit_1pct/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt)
 	mkdir -p $(@D)
@@ -88,4 +89,16 @@ $(GATE_OPEN): $(POWER_DIR)/%/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.tx
 	$(POWER_CHECK) check --dir $(@D) > $(@D)/check.txt; test $$? -eq 1
 	grep "^FAIL  $(GATE_FAIL)" $(@D)/check.txt
 	rm $(@D)/final.v $(@D)/$(GATE_RUN).vcd
+	touch $@
+
+# Only the clock trace is judged, so the idle run's window and dump of the unchanged netlist serve.
+$(POWER_DIR)/tied_clock/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt) tests/cases/power_tied_clock.sed
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed -f tests/cases/power_tied_clock.sed $(FLOW_DIR)/final.v > $(@D)/final.v
+	! cmp -s $(FLOW_DIR)/final.v $(@D)/final.v
+	ln -s $(abspath $(POWER_DIR))/idle.window $(abspath $(POWER_DIR))/idle.vcd $(@D)/
+	POWER_RUN=idle POWER_DIR=$(@D) POWER_NETLIST=$(@D)/final.v $(ROUTER) scripts/power_targets.tcl \
+	  > $(@D)/idle.router.log 2>&1; test $$? -ne 0
+	grep -F 'block_last[1]$$_DFF_PP0_ is no spare cell, but its clock pin is tied by net net7436' $(@D)/idle.router.log
+	rm $(@D)/final.v
 	touch $@
