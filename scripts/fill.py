@@ -28,7 +28,7 @@ FILL = 22
 RULE_DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
 EDGE_CLEARANCE = 1.0  # um, room for the chip's own shapes along the die edge
 CELL_CLEARANCE = 1.1  # um from every cell and macro outline to the Activ fill
-HALO = 50.0           # um of context around each tile, past the reach of every pass
+HALO = 60.0           # um of context around each tile, past the reach of the last pass
 TILE = 200.0          # um
 
 # The kit's table gives 2.0 um and 0.6 um for the metal fill's width and spacing, which its main deck does not
