@@ -55,7 +55,7 @@ def layer_table(rules):
         return float(rules[name])
 
     layers = [FillLayer(
-        "Activ", ACTIV[0], um("AFil_a1"), um("AFil_a"), um("AFil_c1"),
+        "Activ", ACTIV[0], um("AFil_a1"), um("AFil_a"), um("AFil_b"),
         passes=[(5.0, 5.0, 6.0, 6.0)],
         keepouts=[(ACTIV, um("AFil_c1")), (CONT, um("AFil_c")), (GATPOLY, um("AFil_c")), (NWELL, um("AFil_d")),
                   (NBULAY, um("AFil_d")), (TRANS, um("AFil_e")), (PWELL_BLOCK, um("AFil_i"))],
