@@ -27,6 +27,7 @@ include mk/checks.mk
 include tools/checks.mk
 include mk/eco.mk
 include mk/spares.mk
+include mk/density.mk
 
 # STAGES
 synth: $(NETLIST)
