@@ -728,9 +728,13 @@ Activ        outside every cell instance (fill cells included) and macro, so tha
 GatPoly      none (see below)
 Metal1-5     wherever the layer is free, at the kit's fill spacing of 0.42 um from every
              shape of the layer, cell shapes, pins and supply included; Metal1 to Metal4
-             not over the SRAMs, which block them. Several passes, from 5 um squares down
-             to strips 1 um wide, so that the narrow gaps between wires are filled too
-TopMetal1    between the supply straps and ring, at the kit's spacing
+             not over the SRAMs, which block them. A first pass of 5 um squares, at gaps
+             of 0.42 um on Metal2 and Metal3, 1.2 um on Metal1 and Metal4 and 2 um on
+             Metal5, so that no layer passes its 60% maximum, then tiles of 5 by 2, 5 by 1,
+             2 by 2 and 2 by 1 um at 0.42 um in the layer's routing direction first, and on
+             Metal1 a pass on the rows' grid between the rails
+TopMetal1    between the supply straps and ring, 10 um squares at 3 um gaps, then 5 by 10,
+             10 by 5 and 5 by 5 um tiles
 TopMetal2    none, since it belongs to the chip
 ===========  ==========================================================================
 
@@ -739,7 +743,10 @@ Activ is the tight layer. It needs about 148,700 um2 more to reach 35% of the di
 spacing reaches only 34.9%, and 5 um squares at 1 um spacing reach about 37%. GatPoly is at 21%
 against its minimum of 15% and has no window rule, and each GatPoly fill shape would have to keep
 1.1 um from the Activ fill, so we draw no GatPoly fill. Metal2 and Metal3 are the tight metal
-layers, at 16% and 19% without fill. The fill's figures for every layer are in the run record.
+layers, at 16% and 19% without fill. The kit's rule table gives 2 um and 0.6 um as the metal fill's
+width and spacing, but its layout rules and its extra-rules deck allow 1 um and 0.42 um, which
+the narrow passes use. The script works in tiles of 200 um with 60 um of context, so the result
+does not depend on the tiling or the thread count.
 
 Fill keeps 1 um from the die edge, so that the chip's own shapes can abut the block. The shapes and
 spacings follow the kit's fill rules. The targets are the kit's density rules on each layer that
