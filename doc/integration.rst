@@ -16,11 +16,18 @@ releases build from one clean checkout:
 - ``make final views`` builds release 1.1 in ``build/flow`` and its views in ``build/views``;
 - ``make eco eco-views`` then builds release 1.2 from release 1.1's final database, in
   ``build/eco/build/flow``, and its views in ``build/eco/build/views``;
-- ``make signoff`` does both, with each release's own checks and sign-off.
+- ``make spares spare-views`` then builds release 1.3 from release 1.2's final database, in
+  ``build/eco/spares/flow``, and its views in ``build/eco/spares/views``;
+- ``make signoff`` builds all three and signs off release 1.3, and ``make signoff-all`` runs the
+  sign-off of each release in turn, each with its own checks.
 
-The text views of release 1.1 are in ``views/`` and those of release 1.2 in ``views-1.2/``. Their
-slow models differ by 2.3 ps at most, at ``rep_ready``, which enters the report queue beside the
-new cone.
+The text views of release 1.1 are in ``views/``, those of release 1.2 in ``views-1.2/`` and those of
+release 1.3 in ``views-1.3/``. The slow models of 1.1 and 1.2 differ by 2.3 ps at most, at
+``rep_ready``, which enters the report queue beside the new cone.
+
+Release 1.3 adds spare cells and fill to release 1.2 (see *Spare cells* and *Fill and density*).
+Its function, pins, outline, placement of every other cell and clock tree are those of release
+1.2, and no wire of release 1.2 moved.
 
 Views
 -----
@@ -300,32 +307,78 @@ the block. ``make scan-flush`` shifts a
 pattern through all eight chains of the routed netlist in the simulator. The SRAMs are not on the
 chains. Their BIST ports are tied off inside the block, and their ``A_DLY`` pins are tied high.
 
+Spare cells
+-----------
+
+Release 1.3 carries 48 groups of spare cells in its base layers, so that a later fix can be made in
+the metal layers alone. Each group holds 16 spares and 5 tie cells:
+
+=========================  ==================================================================
+cells                      use
+=========================  ==================================================================
+``inv_1``, ``inv_4``       inverters; a spare inverter's output is also the group's logic 1
+``buf_2``, ``buf_8``       buffers
+``nand2_1``, ``nor2_1``,   simple gates
+``nand3_1``
+``a21oi_1``, ``a22oi_1``,  complex gates, the design's most used
+``o21ai_1``
+``xor2_1``, ``xnor2_1``    parity and arithmetic
+``mux2_1``                 select
+``sdfrbpq_1``              scan flop with reset, held in reset by its tie
+``slgcp_1``                clock gate with test enable
+``dlygate4sd3_1``          hold delay
+``tielo`` (5)              tie every spare input low, at most 8 inputs each
+=========================  ==================================================================
+
+Every spare input is tied low and every output is open, so each spare has a fixed state and drives
+no used net. The spare flop's clock, data, scan pins and reset are tied low: it is off the clock tree
+and out of the scan chains, and reads 0 from power-up. The groups sit at the centres of 48 clusters
+of the block's flops, denser in the lanes and the solver, so every flop has a group within 252 um
+(Manhattan), 91 um on average. Spares and ties are dont_touch in the database.
+
+The spare map, ``views-1.3/spare_map.tsv``, gives every spare and tie cell with its master, group,
+place in um, orientation and the tie net of each input. It is generated from the final DEF by
+``scripts/spare_map.py``.
+
+A metal-only fix that uses spares changes Metal1 to Metal5 and the vias, and nothing else:
+
+- cut the spare's inputs from their tie net and wire them and its output to the used nets, with the
+  database's placement and base layers unchanged (the sign-off's frozen ``base_layers``);
+- for a spare flop, move its clock pin to a leaf of the clock tree and its reset to the domain's
+  synchronized reset, and its scan pins into a chain or to the scan enable's inactive level;
+- stream the database again, clear and refill the metal fill around the changed nets with
+  ``scripts/fill.py draw --fill-from fill.gds --nets FILE --def final.def``, and merge the new fill;
+  its Activ layer must keep its checksum, since the base layers do not change;
+- rebuild the netlists, SPEF, timing models, LEF (unchanged but for its date) and power results.
+
 Fill and density
 ----------------
 
-The block's GDS holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells) in the
-free sites of its rows, and no Activ, GatPoly or metal fill. The chip's fill must therefore cover
-the block on Activ and on Metal1 to TopMetal1, and TopMetal2 over it is the chip's own. Because the
-abstract blocks Metal1 to TopMetal1 over the whole die, fill that works from the abstract leaves
-the block bare, so it must be drawn against the merged GDS, with the block's shapes kept clear.
+Release 1.3's GDS holds Activ and metal fill on every layer that the block owns, drawn by
+``scripts/fill.py`` as a layout of its own and merged into the block's top cell. The fill keeps 1 um
+clear of the die edge. The chip's fill must leave the block alone and may abut it. TopMetal2 carries
+nothing of the block and is the chip's to fill. Releases 1.1 and 1.2 have no Activ, GatPoly or metal
+fill, and their figures are those of the first column below.
 
-We ran the kit's density rules on the GDS of the routed layout of release 1.1 (``run_drc.py
---density_only``, 10 minutes on three threads, ``runs/release-1.1.rst``). Only minimums failed, as
-expected without fill:
+The kit's density deck on release 1.3's GDS (``make spare-fill-density``), global density in percent
+with the range of the fifteen 800 um windows:
 
-==========  ===========  ===========  ===============================
-layer       density      global min   800 um windows under 25%
-==========  ===========  ===========  ===============================
-Activ       30.15%       35%          none
-GatPoly     21.07%       15%          no window rule
-Metal1      26.25%       35%          1 of 15
-Metal2      15.85%       35%          12 of 15
-Metal3      18.95%       35%          9 of 15
-Metal4      17.21%       35%          8 of 15
-Metal5      8.05%        35%          15 of 15
-TopMetal1   16.17%       25%          no window rule
-TopMetal2   0%           25%          no window rule
-==========  ===========  ===========  ===============================
+==========  ====================  ====================  ====================
+layer       without fill          release 1.3           kit's limits
+==========  ====================  ====================  ====================
+Activ       30.21 (28.6 to 33.5)  37.03 (35.7 to 38.5)  35 to 55; 25 to 65
+GatPoly     20.98                 20.98, no fill drawn  at least 15
+Metal1      26.38 (24.7 to 31.8)  46.07 (40.9 to 48.8)  35 to 60; 25 to 75
+Metal2      15.89 (11.1 to 27.4)  38.78 (31.9 to 41.7)  35 to 60; 25 to 75
+Metal3      18.98 (13.7 to 31.5)  40.97 (33.4 to 45.2)  35 to 60; 25 to 75
+Metal4      17.21 (10.4 to 33.3)  46.07 (43.8 to 48.1)  35 to 60; 25 to 75
+Metal5      8.05 (6.1 to 11.4)    45.53 (39.8 to 50.6)  35 to 60; 25 to 75
+TopMetal1   16.17 (15.7 to 16.8)  38.84 (38.0 to 40.5)  25 to 70
+TopMetal2   0                     0                     the chip's
+==========  ====================  ====================  ====================
 
-No maximum was exceeded. The global figures are the block's own share, and the chip judges them
-over the whole die.
+Every rule passes on the block alone but TopMetal2's minimum. The global figures are the block's own
+share, and the chip judges them over the whole die. The sign-off's extraction, and so the SPEF and
+the timing models, does not see the fill. Extracted with the metal fill as grounded shapes, which
+overstates its effect, the worst setup slack falls from +1.002 to +0.872 ns at the slow corner and
+hold stays met (+0.085 ns at the fast corner).
