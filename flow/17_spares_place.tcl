@@ -63,7 +63,8 @@ dict for {group insts} $groups {
   set pins {}
   foreach inst $insts {
     if {[[$inst getMaster] getName] eq $tie_master} {
-      set net [odb::dbNet_create $block [$inst getName]]
+      # A tie net cannot share its cell's name, which a netlist would then hold twice.
+      set net [odb::dbNet_create $block [string map {_tie _low} [$inst getName]]]
       foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] ne "OUTPUT"} continue
         $iterm connect $net

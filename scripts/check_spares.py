@@ -42,6 +42,10 @@ def tie_name(group, index):
     return f"spare_g{group:02d}_tie{index}"
 
 
+def tie_net(group, index):
+    return f"spare_g{group:02d}_low{index}"
+
+
 def plural(count, word):
     return f"{count:,} {word}" if count == 1 else f"{count:,} {word}s"
 
@@ -230,7 +234,7 @@ def check(arguments):
     problems = []
     inputs = 0
     for name, (group, master) in spares.items():
-        own_ties = {tie_name(group, index) for index in range(TIES)}
+        own_ties = {tie_net(group, index) for index in range(TIES)}
         for pin in signal_pins(cells, master, "INPUT"):
             inputs += 1
             net = pin_net.get((name, pin))
@@ -247,7 +251,7 @@ def check(arguments):
     loads = []
     for group in range(GROUPS):
         for index in range(TIES):
-            name = tie_name(group, index)
+            cell, name = tie_name(group, index), tie_net(group, index)
             net = layout["nets"].get(name)
             if net is None:
                 problems.append(f"no net {name}")
@@ -255,7 +259,7 @@ def check(arguments):
             drivers = [(instance, pin) for instance, pin in net["pins"] if instance != "PIN"
                        and instance in components and pin in signal_pins(cells, components[instance]["master"],
                                                                          "OUTPUT")]
-            if drivers != [(name, TIE_PIN)] or components[name]["master"] != TIE_MASTER:
+            if drivers != [(cell, TIE_PIN)] or components.get(cell, {}).get("master") != TIE_MASTER:
                 problems.append(f"{name} is driven by {' '.join('/'.join(driver) for driver in drivers) or 'nothing'}, "
                                 f"not by its {TIE_MASTER}")
             others = [connection for connection in net["pins"] if connection not in drivers]
@@ -289,7 +293,7 @@ def check(arguments):
     problems = []
     sequential = {name: entry for name, entry in spares.items() if entry[1] in (SPARE_FLOP, SPARE_CLOCK_GATE)}
     for name, (group, master) in sequential.items():
-        own_ties = {tie_name(group, index) for index in range(TIES)}
+        own_ties = {tie_net(group, index) for index in range(TIES)}
         for pin in cells[master]["pins"]:
             net = pin_net.get((name, pin))
             if net is None:
@@ -378,8 +382,7 @@ def bad_input(arguments):
     nets = layout["nets"]
     first_group = tie_name(0, 0)[:-len("tie0")]
 
-    # Tie cells and their nets share names, so nets are looked up after the NETS line. A net's connections may
-    # run over several lines.
+    # Nets are looked up after the NETS line. A net's connections may run over several lines.
     def connections(name):
         start = re.search(r"^NETS \d+ ;$", text, re.MULTILINE)
         pattern = re.compile(rf"^\s*- {re.escape(name)}((?:\s+\( \S+ \S+ \))*)", re.MULTILINE)
@@ -401,7 +404,7 @@ def bad_input(arguments):
         start, end = connections(net)
         text = text[:start] + f" ( {instance} {pin} )" + text[start:]
 
-    ties = sorted((name for name in nets if name.startswith(first_group + "tie")))
+    ties = sorted((name for name in nets if name.startswith(first_group + "low")))
     if not ties:
         raise CheckError(f"{arguments.def_file} has no tie net of g00")
 

@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-TIE_NET = re.compile(r"spare_g\d+_tie\d+$")
+TIE_NET = re.compile(r"spare_g\d+_low\d+$")
 SPARE = re.compile(r"spare_g\d+_")
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 
