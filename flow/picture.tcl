@@ -8,6 +8,18 @@ read_def $checkpoints/$layout.def
 foreach net [[ord::get_db_block] getNets] {
   foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
+# A picture of one group of cells, such as the spares, keeps only those cells and the macros, without wires.
+if {[info exists ::env(PICTURE_CELLS)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_CELLS) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 set image [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$reports/$layout.png"}]
 save_image -width $width $image

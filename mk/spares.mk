@@ -32,11 +32,15 @@ spare-views-commit: spares
 signoff-spares: spare-views spare-checks signoff/feed_points.toml
 	signoff run $(SPARE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_spares
 
-# README PICTURE OF RELEASE 1.3
+# README PICTURES OF RELEASE 1.3
+# The routed layout, and the spare groups alone beside the SRAMs.
 spare-picture: spares flow/picture.tcl
 	PICTURE=final PICTURE_WIDTH=640 PICTURE_FILE=doc/layout.png FLOW_DIR=$(SPARE_BUILD)/flow QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(SPARE_BUILD)/flow/picture_doc.log 2>&1 \
 	  || { tail -20 $(SPARE_BUILD)/flow/picture_doc.log; exit 1; }
+	PICTURE=final PICTURE_CELLS='spare_*' PICTURE_WIDTH=900 PICTURE_FILE=doc/spares.png FLOW_DIR=$(SPARE_BUILD)/flow \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(SPARE_BUILD)/flow/picture_spares.log 2>&1 \
+	  || { tail -20 $(SPARE_BUILD)/flow/picture_spares.log; exit 1; }
 
 # The kit's extra DRC rules on the filled GDS of release 1.3, as for release 1.1.
 spare-drc-extra: spares
