@@ -110,11 +110,23 @@ foreach chain $chains {
   puts "chain $chain on $clocks($chain): [llength $members] flops from scan_in\[$chain\] to scan_out\[$chain\],\
         last $last"
   incr stitched [llength $members]
+  foreach member $members {
+    if {[string match spare_g* $member]} { lappend faults "chain $chain holds the spare flop $member" }
+  }
 }
 
-set flops [llength [lsearch -all [array get cells] sg13g2_sdfrbpq_*]]
+# Spare flops of release 1.3 stay out of the chains, with their scan pins tied.
+set flops 0
+set spares 0
+foreach {name cell} [array get cells] {
+  if {![string match sg13g2_sdfrbpq_* $cell]} continue
+  if {[string match spare_g* $name]} { incr spares } else { incr flops }
+}
 if {$stitched != $flops} {
   lappend faults "the chains hold $stitched of the netlist's $flops scan flops"
+}
+if {$spares > 0} {
+  puts "$spares spare flops, none expected on a chain"
 }
 if {[llength $chains] != 8} {
   lappend faults "the report has [llength $chains] chains, not 8"
