@@ -44,7 +44,6 @@ spare-picture: spares flow/picture.tcl
 
 # The kit's extra DRC rules on the filled GDS of release 1.3, as for release 1.1.
 spare-drc-extra: spares
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a name = "fretwork-spares"' $(SPARE_SIGNOFF_CONFIG) \
-	  > $(BUILD)/fretwork_spares_extra.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SPARE_SIGNOFF_CONFIG) > $(BUILD)/fretwork_spares_extra.toml
 	grep -q "^extra_rules = true$$" $(BUILD)/fretwork_spares_extra.toml
 	signoff run $(BUILD)/fretwork_spares_extra.toml --only drc --out $(BUILD)/signoff/spare_drc_extra
