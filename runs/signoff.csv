@@ -43,3 +43,25 @@ fretwork-eco,setup_slack_ns,0.984492
 fretwork-eco,synth_cells,37681
 fretwork-eco,timed_endpoints,44602
 fretwork-eco,wire_length_um,2.80432e+06
+fretwork-spares,bench_cycles,19277
+fretwork-spares,bench_idle_from_ns,1311
+fretwork-spares,bench_idle_to_ns,175231
+fretwork-spares,bench_power_from_ns,875
+fretwork-spares,bench_power_to_ns,167631
+fretwork-spares,bench_quarter_from_ns,875
+fretwork-spares,bench_quarter_to_ns,298140
+fretwork-spares,bench_samples_per_kcycle,3000
+fretwork-spares,bench_solver_latency_cycles,686
+fretwork-spares,cell_area_um2,784000
+fretwork-spares,core_area_um2,2.85335e+06
+fretwork-spares,die_area_um2,3.06602e+06
+fretwork-spares,excepted_endpoints,12604
+fretwork-spares,exceptions,17
+fretwork-spares,hold_slack_ns,0.07324
+fretwork-spares,max_delays_ns,8.695
+fretwork-spares,period_ns,8.695
+fretwork-spares,power_mw,27.1129
+fretwork-spares,setup_slack_ns,0.984411
+fretwork-spares,synth_cells,37681
+fretwork-spares,timed_endpoints,44602
+fretwork-spares,wire_length_um,2.81349e+06
