@@ -42,8 +42,11 @@ spare-picture: spares flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(SPARE_BUILD)/flow/picture_spares.log 2>&1 \
 	  || { tail -20 $(SPARE_BUILD)/flow/picture_spares.log; exit 1; }
 
-# The kit's extra DRC rules on the filled GDS of release 1.3, as for release 1.1.
+# The kit's extra DRC rules on the filled GDS of release 1.3, as for release 1.1, under a name of their own.
 spare-drc-extra: spares
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SPARE_SIGNOFF_CONFIG) > $(BUILD)/fretwork_spares_extra.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  -e 's/^name = "fretwork-spares"$$/name = "fretwork-spares-extra"/' $(SPARE_SIGNOFF_CONFIG) \
+	  > $(BUILD)/fretwork_spares_extra.toml
 	grep -q "^extra_rules = true$$" $(BUILD)/fretwork_spares_extra.toml
+	grep -q '^name = "fretwork-spares-extra"$$' $(BUILD)/fretwork_spares_extra.toml
 	signoff run $(BUILD)/fretwork_spares_extra.toml --only drc --out $(BUILD)/signoff/spare_drc_extra
