@@ -336,6 +336,9 @@ and out of the scan chains, and reads 0 from power-up. The groups sit at the cen
 of the block's flops, denser in the lanes and the solver, so every flop has a group within 252 um
 (Manhattan), 91 um on average. Spares and ties are dont_touch in the database.
 
+.. image:: spares.png
+   :alt: the 48 spare groups alone, with the SRAMs, over the die
+
 The spare map, ``views-1.3/spare_map.tsv``, gives every spare and tie cell with its master, group,
 place in um, orientation and the tie net of each input. It is generated from the final DEF by
 ``scripts/spare_map.py``.
@@ -377,7 +380,9 @@ TopMetal1   16.17 (15.7 to 16.8)  38.84 (38.0 to 40.5)  25 to 70
 TopMetal2   0                     0                     the chip's
 ==========  ====================  ====================  ====================
 
-Every rule passes on the block alone but TopMetal2's minimum. The global figures are the block's own
+Every rule passes on the block alone but TopMetal2's minimum. The kit's extra DRC rules found one
+spot where two Metal5 fill shapes stand 0.41 um apart corner to corner at (285.3, 1181.3) um, under
+the 0.42 um of M5Fil.b. The chip's DRC with the extra rules will show it until the fill is mended. The global figures are the block's own
 share, and the chip judges them over the whole die. The sign-off's extraction, and so the SPEF and
 the timing models, does not see the fill. Extracted with the metal fill as grounded shapes, which
 overstates its effect, the worst setup slack falls from +1.002 to +0.872 ns at the slow corner and

@@ -1,6 +1,55 @@
 Fretwork-ASD release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells and fill to the signed-off layout of release 1.2. The function, the
+ports, the registers, the outline, the pins and their order, the place and size of every cell of
+release 1.2, the clock tree and every wire of release 1.2 stay as they were. Release 1.2 stays
+signed off and builds from the same checkout.
+
+- 48 groups of 16 spare cells (768) with 5 tie cells each (240), in the base layers, so that a later
+  fix can be made in the metal layers alone. The mix follows the design's own cell use and what the
+  ECO of release 1.2 needed, and includes a scan flop with reset, a clock gate and a hold delay cell.
+  Every spare input is tied low and every output is open; the spare flops are held in reset, off
+  the clock tree and out of the scan chains. The groups sit at the centres of clusters of the flops,
+  so that every flop has a group within 252 um (Manhattan). The spare map is in ``views-1.3/``.
+- Only the 240 tie nets are routed. Every other net's wiring was held as fixed shapes while they
+  were routed, so no wire of release 1.2 moved.
+- Activ fill and metal fill on Metal1 to Metal5 and TopMetal1, drawn as a layout of its own and
+  merged into the GDS. Every density rule of the kit passes on the block alone, except TopMetal2's
+  minimum, which is the chip's. No GatPoly fill is drawn, since GatPoly is at 21% against its 15%
+  minimum and its fill would take room from the Activ fill. The fill script also clears and refills
+  a region or the surroundings of a list of nets, for a later metal-only fix.
+- The sign-off's extraction does not see the fill. Extracted with the metal fill as grounded shapes,
+  the worst setup slack falls from +1.002 to +0.872 ns at the slow corner in the flow, and hold
+  stays met.
+
+Release 1.3 is signed off: in the clean-checkout build of commit 30863b2, run ``closure-1.3``
+passed the sign-offs of releases 1.1 and 1.2 against their records and recorded release 1.3's
+figures with SIGNOFF PASS, and the release run ``release-1.3`` ended in SIGNOFF PASS. The frozen
+check held ports, pins, pin order, outline, placement and clock tree to release 1.2's final DEF, with
+the spares as the clock tree's only exception, and the goals held the cells added to 1,008, none
+moved, resized or removed, and the nets rerouted to the 240 tie nets. Two faults of our own scripts
+were fixed on the way (``runs/spares-1.3.rst``). The kit's extra DRC rules found one Metal5 fill
+spacing fault, which is listed and not yet mended.
+
+====================================  ==================  ==========================
+figure                                goal or limit       release 1.3
+====================================  ==================  ==========================
+cells added (spares, ties)            1,008               1,008 (768, 240)
+cells moved, resized, removed         0, 0, 0             0, 0, 0
+nets rerouted (sign-off's count)      <= 240              240, the tie nets alone
+flop to nearest spare group           <= 300 um           252 um (Manhattan)
+setup slack, slow corner              >= 0                +0.984 ns (as 1.2)
+hold slack, fast and slow corners     >= 0                +0.073, +0.225 ns (as 1.2)
+setup slack with fill (flow)          >= 0                +0.872 ns
+flops behind clock gates              >= 90%              98.8% (48 spare flops)
+density of the block's layers         the kit's rules     all pass but TopMetal2's
+                                                          minimum (the chip's)
+====================================  ==================  ==========================
+
 Release 1.2
 -----------
 

@@ -55,6 +55,13 @@ eco-2                ECO, fill          +1.002      0      +0.147 / +0.072   n/a
 closure-1.2          full sign-off      +0.984      0      +0.225 / +0.073   n/a       0      2.85, 58.5%
 release-1.2          release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 58.5%
 drc_extra-1.2        DRC, extra rules   --          --     --                --        0      2.85, 58.5%
+spares-1             spares, fill       +1.002      0      +0.147 / +0.072   n/a       0      2.85, 59.0%
+preview13            partial sign-off   --          --     --                n/a       --     2.85, 59.0%
+density-scratch      DRC, density       --          --     --                --        1      2.85, 59.0%
+closure-1.3          full sign-off      +0.984      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
+release-1.3          release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
+density-1.3          DRC, density       --          --     --                --        1      2.85, 59.0%
+drc_extra-1.3        DRC, extra rules   --          --     --                --        2      2.85, 59.0%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -82,3 +89,5 @@ Records:
 - ``bench-1.2.rst``: bench of the 1.2 ECO, the check field from a register of ones
 - ``eco-1.2.rst``: the ECO stage of release 1.2, its sign-off and release runs (eco-1, eco-force, eco-2,
   closure-1.2, release-1.2, drc_extra-1.2)
+- ``spares-1.3.rst``: spare cells and fill of release 1.3, its sign-off and release runs (spares-1,
+  preview13, density-scratch, closure-1.3, release-1.3, density-1.3, drc_extra-1.3)
