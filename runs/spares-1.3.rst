@@ -252,7 +252,11 @@ of the fill:
 
 Two Metal5 fill shapes of different passes, (285.42, 1176.14; 286.42, 1181.14) and (283.14,
 1181.44; 285.14, 1182.44), stand 0.28 um apart in x and 0.30 um in y, 0.41 um corner to corner.
-The main rules, which the release run checks, passed. The fill script keeps 0.42 um between the
-passes in x or y but missed this corner, and we have not yet found or fixed why, so the fault is
-listed (``fretwork-spares-extra:drc:rule/M5Fil.b``) and stands in the README. That run was made with
+The main rules, which the release run checks, passed. Both shapes lie in one tile of the fill
+script, so the tiling is not the cause. The likely cause is the margin that KLayout's fill_region
+takes off around each placed shape before the next pass, which appears to leave the corners
+bevelled, so a later pass can come diagonally closer than 0.42 um. Taking each placed shape's
+rectangle, widened by the spacing, out of the next pass's area would close it. This is not yet
+tried, so the fault is listed (``fretwork-spares-extra:drc:rule/M5Fil.b``) and stands in the
+README. That run was made with
 the configuration's own name; ``make spare-drc-extra`` now gives it the name of the listed row.
