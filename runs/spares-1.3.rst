@@ -225,6 +225,27 @@ The RTL check of release 1.3 proved 5,972 of 6,192 registers' next states, and t
 on 64 random runs, as in release 1.2. Release 1.1's control draw caught 17 of 20 here against 18 in
 release-1.1b; the bar is 70%.
 
+Run release-1.3
+---------------
+
+In the same build, ``make THREADS=8 SPARE_SIGNOFF_FLAGS=--release signoff-spares`` found the views
+and own checks up to date and compared the record:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 521 s
+           note: clock_tree: frozen.except allows 96 changes
+   PASS  drc          3 of 3 items passed, 1484 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          10 of 10 items passed, 1338 s
+   PASS  rtl          7 of 7 items passed, 1536 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fretwork-spares: 32 passed; not applicable: levels, faults
+
+The frozen check's placement, pins, pin order, outline and ports showed 0 changes, and the clock
+tree 0 changes beyond the 96 spare flops and clock gates that ``except`` allows.
+
 Density and the kit's extra rules (density-1.3, drc_extra-1.3)
 --------------------------------------------------------------
 
