@@ -28,6 +28,7 @@ include tools/checks.mk
 include mk/eco.mk
 include mk/spares.mk
 include mk/density.mk
+include mk/metal.mk
 
 # STAGES
 synth: $(NETLIST)

@@ -13,20 +13,21 @@ ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 
 eco-copy: $(ECO_DIR)/design.json
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED_FILES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath .)/$$patch > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; exit 1; }; \
-	  cat $(ECO_DIR)/patch.log; \
-	  ! grep -E "offset|fuzz|FAILED|reject" $(ECO_DIR)/patch.log || { echo "FAIL: $$patch does not apply cleanly"; exit 1; }; \
+# A copy of the sources with a list of patches applied in turn, and its sign-off design file, which names the
+# sources from the project's root.
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r --parents $(ECO_COPIED) $(1)/
+	for patch in $(2); do \
+	  patch -p1 -F0 -N --no-backup-if-mismatch -d $(1) -i $(abspath .)/$$patch > $(1)/../patch.log 2>&1 \
+	    || { cat $(1)/../patch.log; exit 1; }; \
+	  cat $(1)/../patch.log; \
+	  ! grep -E "offset|fuzz|FAILED|reject" $(1)/../patch.log || { echo "FAIL: $$patch does not apply cleanly"; exit 1; }; \
 	done
-	touch $@
+endef
 
-# The sign-off's design file of the copy names its sources from the project's root.
-$(ECO_DIR)/design.json: $(ECO_SRC)/patched
+define copy_design
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1] + "/design.json")); prefix = sys.argv[1] + "/"; \
 	  design["files"] = [prefix + name for name in design["files"]]; \
@@ -35,7 +36,15 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/patched
 	  design["model"] = prefix + design["model"]; \
 	  design["flow"]["config"] = prefix + design["flow"]["config"]; \
 	  design["flow"]["sdc"] = [prefix + name for name in design["flow"]["sdc"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1) $(2)
+endef
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED_FILES)
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
+	touch $@
+
+$(ECO_DIR)/design.json: $(ECO_SRC)/patched
+	$(call copy_design,$(ECO_SRC),$@)
 
 # ECO BUILD
 # The copy's own make runs the ECO stage on the final database of this build, then the same views and own checks
