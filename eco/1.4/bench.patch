@@ -77,10 +77,14 @@
              fail($sformatf("STATUS read cut by a core reset returned %08h, neither %08h nor a word after the reset",
                             data, settled));
          end
-@@ -2024,6 +2034,134 @@
+@@ -2022,6 +2032,121 @@
+       fail($sformatf("%0d of the 16 check fields of pressure %03h gave check_ok", check_ok_reports - ok_before,
+                      swept));
      check_quiet_status();
-   endtask
- 
++
++    check_error_sequence(set);
++  endtask
++
 +  // A burst of a pen whose check field gives the check_ok asked for. One flipped bit of the field is enough to
 +  // fail the check.
 +  task automatic queue_check_burst(config_t set, string name, bit check_ok);
@@ -135,41 +139,11 @@
 +      fail($sformatf("the report of %s never entered the queue", label));
 +  endtask
 +
-+  task automatic test_check_error();
-+    config_t set;
++  // CHECK_ERROR and REVISION, after the check field runs have set CHECK_ERROR
++  task automatic check_error_sequence(config_t set);
 +    logic [31:0] data;
-+    set = standard_set();
-+    expect_id("after power-up");
-+    commit_set(set);
-+    rep_mode = READY_HIGH;
-+    expect_check_error(1'b0, "after the first commit");
-+
-+    // check_ok 1
-+    for (int n = 0; n < 2; n++)
-+      queue_check_burst(set, "good", 1'b1);
-+    wait_front_end();
-+    wait_drained();
-+    expect_check_error(1'b0, "after two reports with check_ok 1");
-+
-+    // check_ok 0, read while the solver runs and while the report waits in the queue
-+    rep_mode = READY_LOW;
-+    queue_check_burst(set, "bad", 1'b0);
-+    wait_front_end();
-+    wait_cycles(20);
-+    apb_read(STATUS_ADDRESS, data);
-+    note($sformatf("STATUS reads %08h while the solver holds a check_ok 0 burst", data));
-+    if (data[STATUS_SOLVING] !== 1'b1 || data[STATUS_CHECK_ERROR] !== 1'b0)
-+      fail($sformatf("STATUS reads %08h before the check_ok 0 report, expected SOLVING 1 and CHECK_ERROR 0", data));
-+    wait_report_valid("the first check_ok 0 burst");
-+    wait_cycles(20);
-+    expect_check_error(1'b1, "with the check_ok 0 report in the queue");
-+    rep_mode = READY_HIGH;
-+    wait_drained();
-+    expect_check_error(1'b1, "after the check_ok 0 report left the queue");
-+    queue_check_burst(set, "good", 1'b1);
-+    wait_front_end();
-+    wait_drained();
-+    expect_check_error(1'b1, "after a check_ok 1 report that followed");
++    expect_check_error(1'b1, "after the check field runs");
++    expect_id("after the check field runs");
 +
 +    // Core reset with a check_ok 0 report in the queue
 +    rep_mode = READY_LOW;
@@ -194,39 +168,43 @@
 +    apb_write(EVENTS_ADDRESS, 32'h1);
 +    expect_check_error(1'b0, "after the core reset");
 +
-+    // After the reset
++    // check_ok 1
 +    for (int n = 0; n < 2; n++)
 +      queue_check_burst(set, "good", 1'b1);
 +    wait_front_end();
 +    wait_drained();
-+    expect_check_error(1'b0, "after two check_ok 1 reports past the core reset");
++    expect_check_error(1'b0, "after two reports with check_ok 1");
++
++    // check_ok 0, read while the solver runs and while the report waits in the queue
++    rep_mode = READY_LOW;
 +    queue_check_burst(set, "bad", 1'b0);
++    wait_front_end();
++    wait_cycles(20);
++    apb_read(STATUS_ADDRESS, data);
++    note($sformatf("STATUS reads %08h while the solver holds a check_ok 0 burst", data));
++    if (data[STATUS_SOLVING] !== 1'b1 || data[STATUS_CHECK_ERROR] !== 1'b0)
++      fail($sformatf("STATUS reads %08h before the check_ok 0 report, expected SOLVING 1 and CHECK_ERROR 0", data));
++    wait_report_valid("the check_ok 0 burst");
++    wait_cycles(20);
++    expect_check_error(1'b1, "with the check_ok 0 report in the queue");
++    rep_mode = READY_HIGH;
++    wait_drained();
++    expect_check_error(1'b1, "after the check_ok 0 report left the queue");
 +    queue_check_burst(set, "good", 1'b1);
 +    wait_front_end();
 +    wait_drained();
-+    expect_check_error(1'b1, "after a check_ok 0 report and a check_ok 1 report past the core reset");
++    expect_check_error(1'b1, "after a check_ok 1 report that followed");
 +    expect_id("at the end");
 +    check_quiet_status();
-+  endtask
-+
+   endtask
+ 
    task automatic test_idle();
-     config_t set;
-     realtime start;
-@@ -2231,6 +2369,7 @@
+@@ -2230,7 +2355,7 @@
+       "frames":   begin watchdog_cycles = 60000;  run_shift = 12; test_malformed();  end
        "edges":    begin watchdog_cycles = 120000; test_edges();      end
        "clip":     begin watchdog_cycles = 150000; test_clip();       end
-       "check":    begin watchdog_cycles = 150000; test_check();      end
-+      "check_error": begin watchdog_cycles = 80000; test_check_error(); end
+-      "check":    begin watchdog_cycles = 150000; test_check();      end
++      "check":    begin watchdog_cycles = 200000; test_check();      end
        "idle":     begin watchdog_cycles = 30000;  test_idle();       end
        "quarter":  begin watchdog_cycles = 50000;  run_shift = 14; test_quarter();    end
        "registers": begin watchdog_cycles = 30000; test_registers();  end
---- a/design.json
-+++ b/design.json
-@@ -65,6 +65,7 @@
-       "+test=edges +seed=7",
-       "+test=clip +seed=10",
-       "+test=check +seed=11",
-+      "+test=check_error +seed=12",
-       "+test=idle",
-       "+test=quarter +seed=9",
-       "+test=registers"
