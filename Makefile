@@ -8,8 +8,8 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/fretwork.v
 VIEWS := $(BUILD)/views
-# Release 1.3 draws its fill into a copy of the streamed GDS.
-FINAL_GDS := $(FLOW_DIR)/$(if $(SPARE_START),final_fill.gds,final.gds)
+# Releases 1.3 and 1.4 draw their fill into a copy of the streamed GDS.
+FINAL_GDS := $(FLOW_DIR)/$(if $(SPARE_START)$(METAL_START),final_fill.gds,final.gds)
 export PDK_ROOT PLATFORM_DIR THREADS FLOW_DIR NETLIST
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.svh rtl/*.v)
@@ -60,6 +60,8 @@ ifneq ($(ECO_START),)
 include mk/eco_stage.mk
 else ifneq ($(SPARE_START),)
 include mk/spare_stage.mk mk/fill.mk mk/spare_check.mk
+else ifneq ($(METAL_START),)
+include mk/metal_stage.mk mk/fill.mk mk/spare_check.mk
 else
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/14_detail_route.odb flow/stage_report.tcl
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/15_fill.odb
@@ -289,7 +291,7 @@ equivalence: $(BUILD)/equivalence/passed
 $(BUILD)/equivalence/passed: $(FLOW_DIR)/ci/checked
 
 # FLOORPLAN AND SCAN TARGETS
-ifeq ($(ECO_START)$(SPARE_START),)
+ifeq ($(ECO_START)$(SPARE_START)$(METAL_START),)
 check-floorplan: $(FLOW_DIR)/9_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --config flow/config.tcl --netlist $(NETLIST)
 endif

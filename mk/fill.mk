@@ -1,7 +1,7 @@
 # FILL
 # The fill is a layout of its own, drawn from the streamed GDS and merged flat into a copy of it. A fix that streams
-# the database again merges the same fill, or one cleared and refilled around the fix. Its metal rectangles are
-# listed for the timing with fill.
+# the database again merges the same fill, or one cleared and refilled around the fix (FILL_DRAW_OPTIONS). Its metal
+# rectangles are listed for the timing with fill.
 SRAM_MASTER := $(basename $(notdir $(SRAM_LEF)))
 FILL_SCRIPT := python3 scripts/fill.py
 FILL_RECTANGLES := $(FLOW_DIR)/fill_rectangles.txt
@@ -11,7 +11,7 @@ KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 $(FLOW_DIR)/fill.gds: $(FLOW_DIR)/final.gds scripts/fill.py
 	mkdir -p $(FLOW_DIR)/reports
-	start=$$(date +%s); $(FILL_SCRIPT) draw $< $@ --macro $(SRAM_MASTER) --threads $(THREADS) \
+	start=$$(date +%s); $(FILL_SCRIPT) draw $< $@ --macro $(SRAM_MASTER) --threads $(THREADS) $(FILL_DRAW_OPTIONS) \
 	  --rectangles $(FILL_RECTANGLES) > $(FLOW_DIR)/fill.log 2>&1 || { tail -20 $(FLOW_DIR)/fill.log; exit 1; }; \
 	echo "fill $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/run_times.txt
 	grep "^fill:" $(FLOW_DIR)/fill.log

@@ -117,16 +117,35 @@ def compare(args):
     ties = [name for name in new if TIE_NET.match(name) and is_routed(layout_nets[name])]
     others = [name for name in new if name not in ties]
     held = len(start_nets) - len(changed) - len(removed)
+
+    # A metal fix names the nets that it may change or add, and each must be routed unless one pin is left.
+    if args.changed:
+        listed = set(re.sub(r"\\", "", line.split("#")[0].strip()) for line in open(args.changed)) - {""}
+        plain = {re.sub(r"\\", "", name): name for name in layout_nets}
+        missing = sorted(name for name in listed if name not in plain)
+        unrouted = sorted(name for name in listed if name in plain and not is_routed(layout_nets[plain[name]])
+                          and len(connections(layout_nets[plain[name]])) > 1)
+        wired = [name for name in changed + new if re.sub(r"\\", "", name) in listed]
+        changed = [name for name in changed if re.sub(r"\\", "", name) not in listed]
+        others = [name for name in others if re.sub(r"\\", "", name) not in listed]
+        print(f"compare: {len(wired)} of {len(listed)} listed nets changed or new")
+        faults = [f"{len(missing)} listed nets missing"] if missing else []
+        faults += [f"{len(unrouted)} listed nets not routed"] if unrouted else []
+        if faults:
+            fail(", ".join(faults))
+        ties = wired
     supply = entries(start_text, "SPECIALNETS") != entries(layout_text, "SPECIALNETS")
     print(f"compare: cells added {added} (spares {counts['spares']}, ties {counts['ties']}, "
           f"others {counts['others']}), removed {counts['removed']}, resized {counts['resized']}, "
           f"moved {counts['moved']}")
-    print(f"compare: nets rerouted {len(ties) + len(changed)} (tie nets {len(ties)}, others {len(changed)}), "
+    kind = "listed nets" if args.changed else "tie nets"
+    print(f"compare: nets rerouted {len(ties) + len(changed)} ({kind} {len(ties)}, others {len(changed)}), "
           f"{held} of {len(start_nets)} nets the same as at the start, {len(removed)} removed, "
           f"{len(others)} new nets other than routed tie nets")
     for name in changed[:20]:
         print(f"compare: net {name} differs from the start")
     faults = [f"{counts[key]} cells {key}" for key in ("removed", "resized", "moved", "others") if counts[key]]
+    faults += [f"{added} cells added by a metal fix"] if args.changed and added else []
     faults += [f"{len(changed)} held nets changed"] if changed else []
     faults += [f"{len(removed)} nets removed"] if removed else []
     faults += [f"{len(others)} new nets are no routed tie nets"] if others else []
@@ -147,6 +166,7 @@ def main():
     compare_parser.add_argument("--start", required=True)
     compare_parser.add_argument("--layout", required=True)
     compare_parser.add_argument("--tie-master", default="sg13g2_tielo")
+    compare_parser.add_argument("--changed", help="file of the nets that a metal fix may change or add")
     args = parser.parse_args()
     {"splice": splice, "compare": compare}[args.command](args)
 

@@ -1,0 +1,48 @@
+# METAL STAGE
+# In the second patched copy, with METAL_START naming the flow folder of release 1.3, the wiring table connects
+# spares of that release's final database. Only the changed nets are routed, in a scratch session that holds every
+# other wire, and the fill is cleared and drawn again around their wires alone. The stage's database stands in for
+# the fill stage's, under the name that the views and power scripts read, and the chains are the start's.
+METAL_WIRING := eco/1.4/wiring.tsv
+FILL_DRAW_OPTIONS = --fill-from $(METAL_START)/fill.gds --nets $(FLOW_DIR)/metal_nets.txt --def $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/metal_start.odb: $(METAL_START)/17_spares.odb
+	mkdir -p $(FLOW_DIR)/reports
+	cp $< $@
+$(FLOW_DIR)/metal_start.def: $(METAL_START)/final.def
+	mkdir -p $(FLOW_DIR)
+	cp $< $@
+$(FLOW_DIR)/spare_dont_touch.tcl: $(METAL_START)/spare_dont_touch.tcl
+	mkdir -p $(FLOW_DIR)
+	cp $< $@
+$(CHAIN_REPORT): $(METAL_START)/reports/chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_DIR)/metal_edited.def: $(FLOW_DIR)/metal_start.odb $(METAL_WIRING) flow/18_metal_edit.tcl $(FLOW_COMMON)
+	METAL_WIRING=$(METAL_WIRING) $(ROUTER) flow/18_metal_edit.tcl > $(FLOW_DIR)/18_metal_edit.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/18_metal_edit.log; exit 1; }
+	grep -h "^metal:" $(FLOW_DIR)/18_metal_edit.log
+$(FLOW_DIR)/metal_nets.txt: $(FLOW_DIR)/metal_edited.def
+	test -f $@
+$(FLOW_DIR)/metal_routed.def: $(FLOW_DIR)/metal_edited.def flow/18_metal_route.tcl $(FLOW_COMMON)
+	start=$$(date +%s); $(ROUTER) flow/18_metal_route.tcl > $(FLOW_DIR)/18_metal_route.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/18_metal_route.log; exit 1; }; \
+	echo "18_metal_route $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/run_times.txt
+	grep -h "^metal:" $(FLOW_DIR)/18_metal_route.log
+$(FLOW_DIR)/metal_spliced.def: $(FLOW_DIR)/metal_routed.def scripts/spare_route.py
+	python3 scripts/spare_route.py splice --placed $(FLOW_DIR)/metal_edited.def --routed $< --output $@
+$(FLOW_DIR)/18_metal_load.odb: $(FLOW_DIR)/metal_spliced.def
+$(FLOW_DIR)/18_metal.odb: $(FLOW_DIR)/18_metal_load.odb $(FLOW_DIR)/spare_dont_touch.tcl $(FLOW_DIR)/metal_start.def \
+  $(FLOW_DIR)/metal_nets.txt $(CHAIN_REPORT) scripts/spare_route.py flow/stage_report.tcl
+$(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/18_metal.odb
+	cp $< $@
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/18_metal.odb
+	test -f $@
+$(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt
+
+# The floorplan and scan targets are held on the final layout, with the start's netlist for the utilization at
+# the floorplan.
+check-floorplan: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --config flow/config.tcl \
+	  --netlist $(METAL_START)/../../build/synth/fretwork.v
