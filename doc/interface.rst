@@ -215,7 +215,7 @@ address  register     access  fields
 0x00C    COMMIT       RW      write 1 to [0] to request a commit; read [0] PENDING, [1] CLEAN
 0x010    STATUS       RO      core status, taken by snapshot
 0x014    EVENTS       RW1C    [0] CORE_RESET, [1] RELOAD_NEEDED
-0x018    ID           RO      [7:0] ``LANES``, [15:8] G
+0x018    ID           RO      [7:0] ``LANES``, [15:8] G, [19:16] REVISION
 =======  ===========  ======  ============================================================
 
 ``TIP_TUNE``, ``RING_TUNE`` and ``CONFIG`` form the shadow set. A write to one of them ends with
@@ -243,7 +243,12 @@ bits     name            meaning
 13       FRAME_ERROR     a burst with frame_error was seen since the core reset
 14       STRAY           a beat was dropped outside a burst since the core reset
 15       SATURATED       a saturated result was seen since the core reset
+16       CHECK_ERROR     a report with ``check_ok`` 0 entered the report queue since the core reset
 =======  ==============  ===================================================================
+
+``ID.REVISION`` reads 1 from release 1.4 on, which is the first release with ``CHECK_ERROR``. Both
+read 0 in earlier releases. A report with ``frame_error`` carries no defined ``check_ok``, so
+``CHECK_ERROR`` after such a report is undefined too.
 
 A read of ``STATUS`` asks the core for a snapshot and completes, a few ``pclk`` cycles later, when
 the snapshot arrives. A snapshot is a copy of the fields taken in one ``clk`` cycle.

@@ -779,3 +779,119 @@ spare flop's clock pin is driven by a tie cell, not by the tree. The gated-flop 
 spare flops as flops not behind a clock gate, about 0.8% of the flops, and the two clock-gate rules
 (every gate still with the pen absent, every gate with a running clock shut at times at full load)
 see the 48 spare clock gates as still gates with no running clock.
+
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 adds the status flag ``STATUS[16] CHECK_ERROR`` and the field ``ID[19:16] REVISION``,
+which reads 1. It is made on the routed database of release 1.3 by wiring spare cells of that
+release, so that only metal and via masks change. No cell is added, removed, moved or resized, and
+every net that the fix does not need keeps its wires. Releases 1.1 to 1.3 stay signed off and are
+rebuilt from the same checkout.
+
+Change. ``CHECK_ERROR`` is a register in the report queue, set when a report whose ``check_ok`` is 0
+is pushed and cleared only by the core reset. It runs on the queue's gated clock, as the queue's
+counters do. The snapshot takes it as bit 15 of ``snapshot_q``, and the read data places that bit at
+``STATUS[16]``. The ``ID`` read sets bit 16. The RTL, model, bench and constraints changes are a second
+set of patches in eco/1.4, applied after those of release 1.2 to a second copy of the sources, whose
+synthesis is the netlist of reference of release 1.4.
+
+Logic. In the netlist of release 1.3 the change needs two flops and the following gates:
+
+- ``check_error_next = check_error_seen | (push & !check_ok)``, an inverter on ``check_ok``, an
+  ``a21oi`` and a second inverter;
+- a flop for ``CHECK_ERROR`` and a flop for snapshot bit 15, whose RTL has no reset, so that its
+  reset pin is held high by a spare inverter whose input stays tied low;
+- read-data bit 16: its D net in release 1.3 is a ``nand2`` of two terms. The new D is a ``nand3`` of
+  the same two terms and an ``a22oi`` of (status delivered, snapshot bit 15) and (read path open,
+  address decodes to ``ID``).
+
+The nets for ``check_ok``, ``push``, status delivered, read path open and the ``ID`` decode already
+exist. The last three feed bits 11 and 15 of the read data in the same form, and the ``ID`` decode
+was confirmed by evaluating its cone over its ten address inputs, which is true at index 6 alone.
+The wiring table (eco/1.4/wiring.tsv) names each start net with the pin that drives it, so that the
+stage stops on a netlist where that is no longer so. The mapped netlist was proved equal to the
+synthesis of the 1.4 sources by the equivalence checker, with the scan enable held low.
+
+Spares. The report queue sits at the east edge and the APB slave at the west edge, 1.9 mm apart, so
+the flag crosses the die through two ``buf_8`` repeaters. Each cell is taken from the group nearest
+the pins that it connects.
+
+=========================  ===================================  =====  =====================================
+spare                      role                                 group  reason
+=========================  ===================================  =====  =====================================
+``spare_g39_inv_4``        ``check_ok`` inverted                g39    40 um from the ``check_ok`` driver
+``spare_g46_a21oi_1``      set or hold of ``CHECK_ERROR``       g46    beside ``push`` and the queue's clock
+``spare_g46_inv_4``        ``check_error_next``                 g46    the group's ``inv_1`` output has no
+                                                                       free way out on Metal2
+``spare_g46_sdfrbpq_1``    ``CHECK_ERROR`` flop                 g46    beside the queue's clock leaf
+``spare_g46_buf_8``        first repeater                       g46    next to the flop
+``spare_g35_buf_8``        second repeater                      g35    mid-way, 1,150 um from g46
+``spare_g32_sdfrbpq_1``    snapshot bit 15                      g32    beside the snapshot's clock leaf
+``spare_g32_inv_1``        reset of snapshot bit 15 held high   g32    beside that flop
+``spare_g40_a22oi_1``      new read-data term                   g40    80 um from ``prdata_q[16]``
+``spare_g40_nand3_1``      read-data bit 16                     g40    as above
+=========================  ===================================  =====  =====================================
+
+The ``nand2`` that drove read-data bit 16 keeps its inputs and is left with no load. No delay cell is
+needed (see timing below).
+
+Flop pins. Both flops take their clocks from leaf nets of the tree behind the RTL's own clock gates.
+
+=========================  =====================================  ===========================  ==============
+flop                       clock                                  reset                        scan pins
+=========================  =====================================  ===========================  ==============
+``spare_g46_sdfrbpq_1``    ``clknet_leaf_0__00398_`` (queue's     ``reset_tree_1_1_845_out``   tied low
+                           gated clock, 4 sinks before)           (core reset, 4 loads before)
+``spare_g32_sdfrbpq_1``    ``clknet_leaf_0__00389_`` (snapshot's  ``spare_g32_inv_1`` output   tied low
+                           gated clock, 7 sinks before)           (held high)
+=========================  =====================================  ===========================  ==============
+
+Neither leaf goes past the library's fanout of 8. The scan pins stay tied, so both flops stay out of
+the chains. Stitching them would change two chains' lengths and order, the shift paths that the hold
+repair of release 1.1 balanced, and the chain map that the tester holds, for two flops. The cost is
+coverage. Full-scan patterns cannot set or read these flops, so the stuck-at faults on their pins and
+on the cells between them and scan flops are untestable by scan. These are the ``check_ok``
+inverter, the ``a21oi``, the second inverter, both repeaters, the reset inverter and the ``a22oi``
+input from snapshot bit 15, 22 pins and 44 faults. The block's cells have about 317,000 pin faults,
+counted on the database of the plan (see Timing) without collapsing, so the loss is about 0.014%.
+
+Nets and layers. 31 nets change: 10 new nets, 10 nets that gain a pin (``check_ok``, ``push``, the
+two clock leaves, the reset net, the three read-data terms and the two inputs of the old read-data
+gate), the old read-data D net, which loses its load, and 10 tie nets that lose the used pins. The changed nets are routed on
+Metal1 to Metal4, with Metal1 for pin access only, so the fix's masks are Metal1 to Metal4 and Via1 to
+Via3. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep every shape, and so do all base
+layers.
+
+Routing. As for the spares, the changed nets are routed in a scratch session that holds every other
+net's wires as fixed boxes. The 42 nets with the clock tree's non-default rule (``CTS_NDR_0``) are
+held with each box widened by the rule's spacing less the layer's own, so that the router keeps their
+wider spacing as a rule. The route is then checked against the true shapes. The two clock leaf nets
+that gain a sink have no non-default rule, as in release 1.1, and are routed with the default one.
+
+Fill. The fill script's net mode removes the fill within its margin of the changed nets' wires, on the
+layers where they have wires, and fills those places again. All other fill keeps its shapes, the
+Activ fill among them.
+
+Timing. On the database of the plan, wired and routed in a scratch copy before the stage was written,
+the new paths met at every scene, and the block's worst slacks stayed those of release 1.3.
+
+=============================  ========  ========  ========  ========
+endpoint (slack, ns)           setup,    hold,     setup,    hold,
+                               slow      slow      fast      fast
+=============================  ========  ========  ========  ========
+``CHECK_ERROR`` flop D         4.308     0.716     6.755     0.268
+snapshot bit 15 D              7.021     0.824     7.811     0.346
+read-data bit 16 D             7.339     0.860     8.162     0.320
+=============================  ========  ========  ========  ========
+
+The shift mode gives the same hold slacks, and more setup slack on the two new flops. The snapshot
+flop keeps the snapshot's crossing bound, because the constraints now also find a register by its
+output net, and the fix names that net ``u_apb_regs/snapshot_q[15]``.
+
+Checks of 1.4. The sign-off configuration of release 1.4 includes the locked limits, proves the
+layout against the synthesis of the 1.4 sources, and keeps ports, pins, pin order, outline,
+placement, base layers and clock tree of release 1.3's final DEF, with the layers from Via4 up. The
+two used spare flops are the clock tree's only exception. Its goals are no cell added, removed,
+moved or resized and at most the plan's 31 rerouted nets. A GDS comparison of the project's own
+takes each layer's XOR of release 1.3.1 and 1.4, and fails on any difference outside the fix's masks.
