@@ -374,20 +374,21 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-# make signoff signs off the newest release, 1.3, and builds what it starts from. make signoff-all runs every
-# release's sign-off on one build: release 1.1 first, then its ECO 1.2 and release 1.3 side by side, once both
-# layouts are built, since their views, checks and reports then lie in separate folders. ECO_SIGNOFF_FLAGS and
-# SPARE_SIGNOFF_FLAGS set the runs of 1.2 and 1.3 apart.
+# make signoff signs off the newest release, 1.4, and builds what it starts from. make signoff-all runs every
+# release's sign-off on one build: release 1.1 first, then 1.2, 1.3 and 1.4 side by side, once their layouts are
+# built, since their views, checks and reports then lie in separate folders. ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS
+# and METAL_SIGNOFF_FLAGS set the runs of 1.2, 1.3 and 1.4 apart.
 .PHONY: signoff signoff-all signoff-base
-signoff: signoff-spares
+signoff: signoff-metal
 
-SIGNOFF_PAIR_JOBS ?= 7
+SIGNOFF_SIDE_JOBS ?= 5
 signoff-all:
 	$(MAKE) signoff-base
-	$(MAKE) spares
-	$(MAKE) signoff-eco SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) & eco=$$!; \
-	  $(MAKE) signoff-spares SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS); spares=$$?; \
-	  wait $$eco && test $$spares -eq 0
+	$(MAKE) metal
+	$(MAKE) signoff-eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & eco=$$!; \
+	  $(MAKE) signoff-spares SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & spares=$$!; \
+	  $(MAKE) signoff-metal SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); metal=$$?; \
+	  wait $$eco && wait $$spares && test $$metal -eq 0
 
 signoff-base: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork

@@ -20,6 +20,26 @@ if {[info exists ::env(PICTURE_CELLS)]} {
     }
   }
 }
+# A picture of a metal fix keeps the macros, the fix's nets from a file of names, and the cells on those nets.
+if {[info exists ::env(PICTURE_NETS)]} {
+  set block [ord::get_db_block]
+  set handle [open $::env(PICTURE_NETS)]
+  set names [lsearch -all -inline -not [split [read $handle] \n] {}]
+  close $handle
+  set kept [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    foreach iterm [$net getITerms] { dict set kept [[$iterm getInst] getName] 1 }
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getName] ni $names} { odb::dbWire_destroy $wire }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $kept [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+}
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 set image [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$reports/$layout.png"}]
 save_image -width $width $image

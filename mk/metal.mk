@@ -56,10 +56,10 @@ signoff-metal: metal-views metal-checks signoff/feed_points.toml
 # README PICTURE OF RELEASE 1.4
 # The fix's wires and the spares that it uses, over the layout.
 metal-picture: metal flow/picture.tcl
-	PICTURE=final PICTURE_CELLS='$(shell cut -f1 eco/1.4/wiring.tsv | grep ^spare_ | sort -u | paste -sd" ")' \
-	  PICTURE_NETS_FILE=$(abspath $(METAL_BUILD)/flow/metal_nets.txt) PICTURE_WIDTH=900 PICTURE_FILE=doc/metal.png \
-	  FLOW_DIR=$(METAL_BUILD)/flow QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-	  > $(METAL_BUILD)/flow/picture_metal.log 2>&1 || { tail -20 $(METAL_BUILD)/flow/picture_metal.log; exit 1; }
+	PICTURE=final PICTURE_NETS=$(abspath $(METAL_BUILD)/flow/metal_nets.txt) PICTURE_WIDTH=900 \
+	  PICTURE_FILE=doc/metal.png FLOW_DIR=$(METAL_BUILD)/flow QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(METAL_BUILD)/flow/picture_metal.log 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/flow/picture_metal.log; exit 1; }
 
 # The kit's extra DRC rules and the density rules on the filled GDS of release 1.4, each under a name of its own.
 metal-drc-extra: metal
