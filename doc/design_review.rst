@@ -14,7 +14,9 @@ the ECO stage had already been run once on the layout, so the review read it too
 E-1 to E-5, and all were fixed before the ECO's sign-off. The plan of release 1.3 (specification,
 *Spare cells and fill of release 1.3*) was reviewed before its stages first ran, with the release
 1.2 layout at hand for measurements. Its findings are P-1 to P-8, four of them serious, and each
-changed the plan.
+changed the plan. The plan of release 1.4 (specification, *Metal-only fix of release 1.4*) was
+reviewed before the stage first ran under make, with release 1.3's layout and a trial of the wiring
+table on a scratch copy of its database at hand. Its findings are M-1 to M-8, four of them serious.
 
 Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
 
@@ -263,3 +265,59 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - The fill script writes the fill as a layout of its own, which the build merges and a fix
        clears and refills. A checksum of its Activ layer shows the base fill unchanged.
      - fill script's region mode, shown once on the design
+   * - M-1
+     - The spare check, the spare map and the stage report that they read expect release 1.3's
+       ties on every spare, so ``make metal-checks`` stops on the fixed layout, and three targets of
+       the plan (held-wire comparison, GDS comparison and its bad input) have no rule.
+     - serious
+     - The spare check and map take the wiring table, check the used spares against it and hold the
+       others as before. The rules are written, each with its bad input.
+     - spare check, held-wire comparison and GDS comparison on the 1.4 layout
+   * - M-2
+     - The frozen check reads the DEF, which has no fill, so the unchanged Activ, Metal5 and
+       TopMetal1 fill rests on a GDS comparison that did not exist, against a release 1.3.1 that was
+       not defined.
+     - serious
+     - Release 1.3.1 is release 1.3 with the corrected fill. The GDS comparison takes each layer and
+       datatype, and fails outside Metal1 to Metal4 and Via1 to Via3.
+     - GDS comparison of 1.3.1 and 1.4, and its bad input
+   * - M-3
+     - The stage took the first slack of each report, so read-data bit 16 showed its bounded crossing
+       (7.339 ns) instead of the address path (6.593 ns), and an endpoint with no path passed.
+     - serious
+     - The stage takes the least slack over all path groups and fails on an endpoint with no path.
+     - the stage's new-path figures
+   * - M-4
+     - Release 1.4 would carry release 1.3's Metal5 fill spacing fault (M5Fil.b), since it keeps
+       Metal5 and its fill.
+     - serious
+     - The fill is corrected in release 1.3.1 first, and 1.4 takes that fill.
+     - the kit's extra rules on the GDS of 1.3.1 and of 1.4
+   * - M-5
+     - The widened clock-rule boxes also covered Metal1 pins of neighbouring cells and passed the die
+       edge, so the router's closing count could never be clean, and the check on the true shapes does
+       not see the rule.
+     - minor
+     - Boxes are widened from Metal2 up and clipped to the die, the stage fails on any router
+       violation that names a changed net, and the spliced layout, where the nets carry their rule, is
+       checked again.
+     - the stage's route checks
+   * - M-6
+     - The net mode refilled only around the fix's wires, leaving gaps where changed nets had wires in
+       release 1.3.
+     - minor
+     - The fill zones are taken from both DEFs.
+     - GDS comparison (fill only changes on the fix's layers)
+   * - M-7
+     - The edit removed whole wires of changed nets, which would lose Via4 and Metal5 shapes that the
+       route cannot draw again.
+     - minor
+     - The edit stops on a changed net with wiring from Via4 up.
+     - none (no changed net has such wiring)
+   * - M-8
+     - A dont_touch net missing from the layout was skipped, and the comparison's list of nets that may
+       change came from the edit that it checks.
+     - minor
+     - A missing dont_touch net stops the stage, and the comparison derives the list from the wiring
+       table and the start DEF.
+     - held-wire comparison and its bad input

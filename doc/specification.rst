@@ -865,13 +865,20 @@ layers.
 
 Routing. As for the spares, the changed nets are routed in a scratch session that holds every other
 net's wires as fixed boxes. The 42 nets with the clock tree's non-default rule (``CTS_NDR_0``) are
-held with each box widened by the rule's spacing less the layer's own, so that the router keeps their
-wider spacing as a rule. The route is then checked against the true shapes. The two clock leaf nets
-that gain a sink have no non-default rule, as in release 1.1, and are routed with the default one.
+held with each box from Metal2 up widened by the rule's spacing less the layer's own, and clipped to
+the die, so that the router keeps their wider spacing as a rule. Their Metal1 shapes only reach cell
+pins and are held as they are, since a widened pin shape would cover the neighbouring pins. The
+stage fails on any router violation that names a changed net, checks the route again against the
+true shapes, and checks the spliced layout, where the clock nets carry their rule again, a third
+time. The edit stops if a changed net has a shape from Via4 up, since the route cannot restore it.
+The two clock leaf nets that gain a sink have no non-default rule, as in release 1.1, and are routed
+with the default one.
 
-Fill. The fill script's net mode removes the fill within its margin of the changed nets' wires, on the
-layers where they have wires, and fills those places again. All other fill keeps its shapes, the
-Activ fill among them.
+Fill. The fill of release 1.4 starts from that of release 1.3.1, which is release 1.3 with its fill
+drawn again by the corrected fill script (the Metal5 fill spacing fault M5Fil.b is gone, and the
+database is unchanged). The fill script's net mode removes the fill within its margin of the changed
+nets' wires, both their wires in release 1.3 and those of the fix, on the layers where they have
+wires, and fills those places again. All other fill keeps its shapes, the Activ fill among them.
 
 Timing. On the database of the plan, wired and routed in a scratch copy before the stage was written,
 the new paths met at every scene, and the block's worst slacks stayed those of release 1.3.
@@ -882,10 +889,12 @@ endpoint (slack, ns)           setup,    hold,     setup,    hold,
 =============================  ========  ========  ========  ========
 ``CHECK_ERROR`` flop D         4.308     0.716     6.755     0.268
 snapshot bit 15 D              7.021     0.824     7.811     0.346
-read-data bit 16 D             7.339     0.860     8.162     0.320
+read-data bit 16 D             6.593     0.860     8.162     0.320
 =============================  ========  ========  ========  ========
 
-The shift mode gives the same hold slacks, and more setup slack on the two new flops. The snapshot
+Each figure is the least slack over the path groups that reach the endpoint, so read-data bit 16
+shows the APB address path (6.593 ns) ahead of the snapshot's bounded crossing (7.339 ns). The shift
+mode gives the same hold slacks, and more setup slack on the two new flops. The snapshot
 flop keeps the snapshot's crossing bound, because the constraints now also find a register by its
 output net, and the fix names that net ``u_apb_regs/snapshot_q[15]``.
 
@@ -893,5 +902,9 @@ Checks of 1.4. The sign-off configuration of release 1.4 includes the locked lim
 layout against the synthesis of the 1.4 sources, and keeps ports, pins, pin order, outline,
 placement, base layers and clock tree of release 1.3's final DEF, with the layers from Via4 up. The
 two used spare flops are the clock tree's only exception. Its goals are no cell added, removed,
-moved or resized and at most the plan's 31 rerouted nets. A GDS comparison of the project's own
-takes each layer's XOR of release 1.3.1 and 1.4, and fails on any difference outside the fix's masks.
+moved or resized and at most the plan's 31 rerouted nets. The stage's own comparison derives the nets
+that may change from the wiring table and the start DEF, not from the edit. The frozen check reads the
+DEF, where there is no fill, so a GDS comparison of the project's own takes each layer's XOR of the
+filled GDS of release 1.3.1 and of 1.4. It fails on any difference outside the fix's masks (Metal1
+to Metal4 and Via1 to Via3, drawn and fill), Activ, Metal5 and TopMetal1 fill included. The spare
+check lists the used spares against the wiring table and holds every other spare as in release 1.3.
