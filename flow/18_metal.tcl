@@ -6,20 +6,17 @@ source flow/stage_report.tcl
 set block [ord::get_db_block]
 
 # DONT_TOUCH
-# As in release 1.3, the attribute is set again on the cells and nets that had it there. A tie net that lost
-# every load has gone from the DEF, and so has its entry.
+# As in release 1.3, the attribute is set again on the cells and nets that had it there.
 source $checkpoints/spare_dont_touch.tcl
 foreach name $dont_touch_insts {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "dont_touch cell $name is not in the fixed layout" }
   $inst setDoNotTouch 1
 }
-set dont_touch_kept 0
 foreach name $dont_touch_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL"} { error "dont_touch net $name is not in the fixed layout" }
   $net setDoNotTouch 1
-  incr dont_touch_kept
 }
 set dont_touch 0
 foreach inst [$block getInsts] {
@@ -44,13 +41,14 @@ write_verilog -remove_cells $fill_cells $checkpoints/final.v
 write_verilog -include_pwr_gnd $checkpoints/final_power.v
 
 # COMPARISON WITH RELEASE 1.3
-# Every cell in place and of its size, and every net outside the wiring table's list the same text as at the start.
+# Every cell in place and of its size, and every net the same text as at the start, except the nets that the wiring
+# table names and those that its pins leave.
 set compare [exec python3 scripts/spare_route.py compare --start $checkpoints/metal_start.def \
-  --layout $checkpoints/final.def --changed $checkpoints/metal_nets.txt 2>@1]
+  --layout $checkpoints/final.def --wiring $::env(METAL_WIRING) 2>@1]
 puts $compare
 if {![regexp {cells added (\d+) \(spares \d+, ties \d+, others \d+\), removed (\d+), resized (\d+), moved (\d+)} \
   $compare -> added removed resized moved]
-  || ![regexp {nets rerouted (\d+) \(listed nets (\d+), others (\d+)\)} $compare -> rerouted listed changed]} {
+  || ![regexp {nets rerouted (\d+) \(touched nets (\d+), others (\d+)\)} $compare -> rerouted listed changed]} {
   error "the comparison with the start gives no figures"
 }
 
@@ -72,15 +70,13 @@ foreach scene [lmap handle [sta::scenes] { $handle name }] {
     foreach {side label} {max setup min hold} {
       with_output_to_variable text {report_checks -scenes $scene -to $pin -path_delay $side -fields {slew cap} -digits 3}
       puts $report $text
-      if {[regexp {No paths found} $text]} {
-        set slack ""
-      } elseif {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
-        error "no slack for $endpoint at $scene ($label)"
-      }
-      if {$slack ne ""} {
-        lappend figures [format "metal_%s_%s_%s_ns %.3f" $label $register $scene $slack]
-        if {$slack < 0} { error "$label misses by $slack ns into $endpoint at $scene" }
-      }
+      # A bound of the constraints puts a path into a group of its own, so the worst slack is the least of all
+      # the groups that the report prints.
+      set slacks [regexp -all -inline {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text]
+      if {![llength $slacks]} { error "no path into $endpoint at $scene ($label)" }
+      set slack [tcl::mathfunc::min {*}[lmap {match value} $slacks {set value}]]
+      lappend figures [format "metal_%s_%s_%s_ns %.3f" $label $register $scene $slack]
+      if {$slack < 0} { error "$label misses by $slack ns into $endpoint at $scene" }
     }
   }
 }
@@ -89,4 +85,4 @@ close $report
 report_stage 18_metal [list "route_violations $violations" "antenna_nets $antennas" "wiring_faults $wiring" \
   "metal_cells_added $added" "metal_cells_removed $removed" "metal_cells_resized $resized" "metal_cells_moved $moved" \
   "metal_nets_rerouted $rerouted" "metal_listed_nets $listed" "metal_held_nets_changed $changed" \
-  "spare_dont_touch $dont_touch" "dont_touch_nets_kept $dont_touch_kept" {*}$figures]
+  "spare_dont_touch $dont_touch" "dont_touch_nets [llength $dont_touch_nets]" {*}$figures]

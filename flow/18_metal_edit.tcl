@@ -64,12 +64,32 @@ foreach row $rows {
   dict set changed $net_name 1
 }
 
+# The route is held to Metal4, so a changed net with wiring from Via4 up would lose shapes that the fix keeps.
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
 set rerouted {}
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
   if {[$net getNonDefaultRule] ne "NULL"} { error "net $name has a non-default rule, which the stage cannot keep" }
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire ne "NULL"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layers [lmap box [$via getBoxes] {$box getTechLayer}]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      foreach layer $layers {
+        if {[$layer getName] in {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}} {
+          error "net $name has wiring on [$layer getName], which the fix keeps"
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
   lappend rerouted $name
 }
 puts "metal: [llength $rows] pins wired, [llength $new_nets] new nets, [llength $rerouted] nets to route"

@@ -9,23 +9,25 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # HELD WIRING
-# Every routed net becomes a special net of fixed boxes. A net with a non-default rule also gets each box on a
-# routing layer widened by the rule's extra spacing, so that the router keeps the wider spacing from it.
+# Every routed net becomes a special net of fixed boxes. A net with a non-default rule also gets each box from
+# Metal2 up widened by the rule's extra spacing, so that the router keeps the wider spacing from it. Its Metal1
+# shapes only reach cell pins, where a widened box would cover the neighbouring pins. Widened boxes stop at the die.
 proc via_origin {via box} {
   set via_box [$via getBBox]
   list [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}]
 }
 
 proc extra_spacing {rule layer} {
-  if {$rule eq "NULL" || [$layer getRoutingLevel] == 0} { return 0 }
+  if {$rule eq "NULL" || [$layer getRoutingLevel] < 2} { return 0 }
   set layer_rule [$rule getLayerRule $layer]
   if {$layer_rule eq "NULL"} { return 0 }
   expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}
 }
 
 proc widened_box {special layer x1 y1 x2 y2 extra} {
-  odb::dbSBox_create $special $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] \
-    [expr {$y2 + $extra}] NONE
+  set die [[ord::get_db_block] getDieArea]
+  odb::dbSBox_create $special $layer [expr {max([$die xMin], $x1 - $extra)}] [expr {max([$die yMin], $y1 - $extra)}] \
+    [expr {min([$die xMax], $x2 + $extra)}] [expr {min([$die yMax], $y2 + $extra)}] NONE
 }
 
 set shape [odb::new_dbShape]
@@ -87,9 +89,23 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -allow_congestion -verbose
 
-# Antennas are cured with metal alone, since a diode would be a new cell.
+# Antennas are cured with metal alone, since a diode would be a new cell. The router's closing count also holds
+# the widened boxes against their neighbours, so its report is read for violations that name a changed net.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $reports/metal_route_drc.rpt \
   -droute_time_limit $route_time_limit -bridge_antennas -verbose 1
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set changed_nets [$net getName] 1 }
+}
+set handle [open $reports/metal_route_drc.rpt]
+set marked 0
+foreach entry [lrange [split [string map {"violation type:" \x01} [read $handle]] \x01] 1 end] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $entry] {
+    if {[dict exists $changed_nets [string map {\\ ""} $name]]} { incr marked; break }
+  }
+}
+close $handle
+if {$marked} { error "$marked router violations name a changed net; the report is $reports/metal_route_drc.rpt" }
 
 # The check runs on the held nets' own shapes, because the widened boxes also meet their other neighbours.
 dict for {name items} $ruled {

@@ -4,6 +4,7 @@
 # other wire, and the fill is cleared and drawn again around their wires alone. The stage's database stands in for
 # the fill stage's, under the name that the views and power scripts read, and the chains are the start's.
 METAL_WIRING := eco/1.4/wiring.tsv
+export METAL_WIRING
 FILL_DRAW_OPTIONS = --fill-from $(METAL_START)/fill.gds --nets $(FLOW_DIR)/metal_nets.txt --def $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/metal_start.odb: $(METAL_START)/17_spares.odb
@@ -46,3 +47,19 @@ $(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt
 check-floorplan: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --config flow/config.tcl \
 	  --netlist $(METAL_START)/../../build/synth/fretwork.v
+
+# The comparison with the start must fail on the final DEF with one wire of a net that the fix does not touch moved
+# to another layer.
+.PHONY: test-metal-compare
+test-metal-compare: $(BUILD)/metal_compare/rejected
+$(BUILD)/metal_compare/rejected: $(FLOW_DIR)/final.def $(FLOW_DIR)/metal_start.def $(METAL_WIRING) scripts/spare_route.py
+	mkdir -p $(@D)
+	awk '/^NETS / { nets = 1 } nets && /^ *- / { held = ($$2 !~ /spare_g|check_error|snapshot|prdata/) } \
+	  nets && held && !done && sub(/ NEW Metal3 /, " NEW Metal4 ") { done = 1 } { print }' $(FLOW_DIR)/final.def \
+	  > $(@D)/final.def
+	! cmp -s $(FLOW_DIR)/final.def $(@D)/final.def
+	python3 scripts/spare_route.py compare --start $(FLOW_DIR)/metal_start.def --layout $(@D)/final.def \
+	  --wiring $(METAL_WIRING) > $(@D)/compare.txt; test $$? -eq 1
+	grep "^FAIL: 1 held nets changed" $(@D)/compare.txt
+	rm $(@D)/final.def
+	touch $@

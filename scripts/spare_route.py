@@ -118,19 +118,27 @@ def compare(args):
     others = [name for name in new if name not in ties]
     held = len(start_nets) - len(changed) - len(removed)
 
-    # A metal fix names the nets that it may change or add, and each must be routed unless one pin is left.
-    if args.changed:
-        listed = set(re.sub(r"\\", "", line.split("#")[0].strip()) for line in open(args.changed)) - {""}
-        plain = {re.sub(r"\\", "", name): name for name in layout_nets}
-        missing = sorted(name for name in listed if name not in plain)
-        unrouted = sorted(name for name in listed if name in plain and not is_routed(layout_nets[plain[name]])
-                          and len(connections(layout_nets[plain[name]])) > 1)
-        wired = [name for name in changed + new if re.sub(r"\\", "", name) in listed]
-        changed = [name for name in changed if re.sub(r"\\", "", name) not in listed]
-        others = [name for name in others if re.sub(r"\\", "", name) not in listed]
-        print(f"compare: {len(wired)} of {len(listed)} listed nets changed or new")
-        faults = [f"{len(missing)} listed nets missing"] if missing else []
-        faults += [f"{len(unrouted)} listed nets not routed"] if unrouted else []
+    # A metal fix may change the nets that its wiring table names and the nets that the table's pins leave, and
+    # each of them must be routed unless one pin is left.
+    if args.wiring:
+        plain = lambda name: name.replace("\\", "")
+        rows = [line.rstrip("\n").split("\t") for line in open(args.wiring)
+                if line.strip() and not line.startswith("#")]
+        pins = {(row[0], row[1]) for row in rows}
+        listed = {row[2] for row in rows}
+        for name, entry in start_nets.items():
+            if any((plain(inst), pin) in pins for inst, pin in connections(entry)):
+                listed.add(plain(name))
+        by_plain = {plain(name): name for name in layout_nets}
+        missing = sorted(name for name in listed if name not in by_plain)
+        unrouted = sorted(name for name in listed if name in by_plain and not is_routed(layout_nets[by_plain[name]])
+                          and len(connections(layout_nets[by_plain[name]])) > 1)
+        wired = [name for name in changed + new if plain(name) in listed]
+        changed = [name for name in changed if plain(name) not in listed]
+        others = [name for name in others if plain(name) not in listed]
+        print(f"compare: {len(wired)} of the {len(listed)} nets that the wiring table touches changed or new")
+        faults = [f"{len(missing)} touched nets missing"] if missing else []
+        faults += [f"{len(unrouted)} touched nets not routed"] if unrouted else []
         if faults:
             fail(", ".join(faults))
         ties = wired
@@ -138,14 +146,14 @@ def compare(args):
     print(f"compare: cells added {added} (spares {counts['spares']}, ties {counts['ties']}, "
           f"others {counts['others']}), removed {counts['removed']}, resized {counts['resized']}, "
           f"moved {counts['moved']}")
-    kind = "listed nets" if args.changed else "tie nets"
+    kind = "touched nets" if args.wiring else "tie nets"
     print(f"compare: nets rerouted {len(ties) + len(changed)} ({kind} {len(ties)}, others {len(changed)}), "
           f"{held} of {len(start_nets)} nets the same as at the start, {len(removed)} removed, "
           f"{len(others)} new nets other than routed tie nets")
     for name in changed[:20]:
         print(f"compare: net {name} differs from the start")
     faults = [f"{counts[key]} cells {key}" for key in ("removed", "resized", "moved", "others") if counts[key]]
-    faults += [f"{added} cells added by a metal fix"] if args.changed and added else []
+    faults += [f"{added} cells added by a metal fix"] if args.wiring and added else []
     faults += [f"{len(changed)} held nets changed"] if changed else []
     faults += [f"{len(removed)} nets removed"] if removed else []
     faults += [f"{len(others)} new nets are no routed tie nets"] if others else []
@@ -166,7 +174,7 @@ def main():
     compare_parser.add_argument("--start", required=True)
     compare_parser.add_argument("--layout", required=True)
     compare_parser.add_argument("--tie-master", default="sg13g2_tielo")
-    compare_parser.add_argument("--changed", help="file of the nets that a metal fix may change or add")
+    compare_parser.add_argument("--wiring", help="wiring table of a metal fix, whose nets may change or be added")
     args = parser.parse_args()
     {"splice": splice, "compare": compare}[args.command](args)
 
