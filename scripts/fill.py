@@ -149,8 +149,8 @@ def place(allowed, spec):
     scratch = db.Layout()
     scratch.dbu = context["dbu"]
     layer = scratch.layer(1, 0)
-    holder = scratch.create_cell("holder")
     margin = to_dbu(spec.space)
+    placed = []
     for number, tile in enumerate(spec.passes):
         if tile == "rows":
             grid = row_pass(spec)
@@ -164,15 +164,19 @@ def place(allowed, spec):
         box = db.Box(0, 0, width, height)
         cell.shapes(layer).insert(box)
 
-        # Polygons that take no tile at all come back apart from the remains of the others.
-        remaining = db.Region()
-        untouched = db.Region()
+        holder = scratch.create_cell(f"pass{number}")
         holder.fill_region(allowed, cell.cell_index(), box, db.Vector(step_x, 0), db.Vector(0, step_y),
-                           db.Point(origin_x, origin_y), remaining, db.Vector(margin, margin), untouched, db.Box())
-        allowed = (remaining + untouched).merged()
+                           db.Point(origin_x, origin_y))
+        boxes = [polygon.bbox() for polygon in db.Region(holder.begin_shapes_rec(layer)).each()]
+        placed += boxes
+
+        # KLayout's fill margin comes off only the polygon that a tile was placed in, so a later pass could place a
+        # tile in a neighbouring polygon diagonally closer than the spacing. Each tile, widened by the spacing with
+        # square corners, is taken out of the whole region instead.
+        allowed = (allowed - db.Region([shape.enlarged(margin, margin) for shape in boxes])).merged()
         if allowed.is_empty():
             break
-    return [polygon.bbox() for polygon in db.Region(holder.begin_shapes_rec(layer)).each()]
+    return placed
 
 
 def fill_tile(tile):
