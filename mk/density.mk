@@ -19,6 +19,7 @@ spare-fill-density: spares
 spare-fill-timing: spares
 	$(SPARE_MAKE) fill-timing
 
-# The region mode shown on the design, and the bad inputs of the density verdict and of the timing with fill.
+# The region mode shown on the design, and the bad inputs of the fill spacing, the density verdict and the timing
+# with fill.
 spare-fill-tests: spares
-	$(SPARE_MAKE) test-fill-region test-fill-density test-fill-timing
+	$(SPARE_MAKE) test-fill-region test-fill-space test-fill-density test-fill-timing

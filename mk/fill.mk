@@ -7,7 +7,7 @@ FILL_SCRIPT := python3 scripts/fill.py
 FILL_RECTANGLES := $(FLOW_DIR)/fill_rectangles.txt
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-.PHONY: fill-density test-fill-density fill-timing test-fill-timing test-fill-region
+.PHONY: fill-space test-fill-space fill-density test-fill-density fill-timing test-fill-timing test-fill-region
 
 $(FLOW_DIR)/fill.gds: $(FLOW_DIR)/final.gds scripts/fill.py
 	mkdir -p $(FLOW_DIR)/reports
@@ -21,6 +21,31 @@ $(FLOW_DIR)/final_fill.gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/fill.gds scripts/f
 	$(FILL_SCRIPT) merge $(FLOW_DIR)/final.gds $(FLOW_DIR)/fill.gds $@ > $(FLOW_DIR)/merge.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/merge.log; exit 1; }
 	grep "^merge:" $(FLOW_DIR)/merge.log
+
+# FILL SPACING
+# Every fill shape against the others of its layer at the fill spacing of the kit's extra rules, whichever passes
+# drew them, and against the design's shapes that the fill keeps out of. A touch or an overlap fails too.
+FILL_SPACE := $(FLOW_DIR)/fill_space
+
+fill-space: $(FILL_SPACE)/passed
+
+$(FILL_SPACE)/passed: $(FLOW_DIR)/final.gds $(FLOW_DIR)/fill.gds scripts/fill.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(FILL_SCRIPT) check $(FLOW_DIR)/final.gds --fill $(FLOW_DIR)/fill.gds > $(@D)/check.txt 2>&1 \
+	  || { cat $(@D)/check.txt; exit 1; }
+	cat $(@D)/check.txt
+	touch $@
+
+# The check must reject the two Metal5 fill shapes of release 1.3 that stood 0.41 um apart corner to corner.
+test-fill-space: $(BUILD)/fill_checks/fill_space_pair/rejected
+
+$(BUILD)/fill_checks/fill_space_pair/rejected: tests/cases/fill_space_pair.txt $(FLOW_DIR)/final.gds scripts/fill.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(FILL_SCRIPT) check $(FLOW_DIR)/final.gds --rectangles $< > $(@D)/check.txt 2>&1; test $$? -eq 1
+	cat $(@D)/check.txt
+	grep "^check: Metal5 .* 2 under 0.42 um (M5Fil.b)" $(@D)/check.txt
+	grep "^check: FAIL" $(@D)/check.txt
+	touch $@
 
 # DENSITY (the kit's deck)
 # TopMetal2 is left to the chip, so its minimum (TM2.c) is the one rule that the block misses. Any other rule

@@ -4,8 +4,8 @@
 SPARE_BUILD := $(ECO_DIR)/spares
 SPARE_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=../spares SYNTH_DIR=../build/synth SPARE_START=$(abspath $(ECO_BUILD)/flow) \
   THREADS=$(THREADS)
-SPARE_CHECKS := $(ECO_CHECKS) spare-check test-spare-check test-spare-compare fill-density test-fill-density \
-  fill-timing test-fill-timing test-fill-region
+SPARE_CHECKS := $(ECO_CHECKS) spare-check test-spare-check test-spare-compare fill-space test-fill-space \
+  fill-density test-fill-density fill-timing test-fill-timing test-fill-region
 SPARE_SIGNOFF_CONFIG := signoff/fretwork_spares.toml
 SPARE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SPARE_VIEWS := views-1.3

@@ -26,6 +26,7 @@ PIN = 2
 FILL = 22
 
 RULE_DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
+EXTRA_DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
 EDGE_CLEARANCE = 1.0  # um, room for the chip's own shapes along the die edge
 CELL_CLEARANCE = 1.1  # um from every cell and macro outline to the Activ fill
 HALO = 60.0           # um of context around each tile, past the reach of the last pass
@@ -554,6 +555,83 @@ def compare(options, specs):
     return 1 if faults else 0
 
 
+def fill_space_rules(path):
+    # The fill-to-fill spacing of each layer, as the deck of the extra rules states it in its rule messages.
+    pattern = re.compile(r'output\("(\w+Fil\.b)", "Min\. (\w+):filler space = ([0-9.]+)"\)')
+    return {match[2]: (match[1], float(match[3])) for match in pattern.finditer(open(path).read())}
+
+
+def read_rectangles(path, specs):
+    names = {spec.name for spec in specs}
+    shapes = {spec.name: db.Region() for spec in specs}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 5 or words[0] not in names or not all(re.fullmatch(r"-?\d+", word) for word in words[1:]):
+            sys.exit(f"fill: {path}:{number} is no fill rectangle: {line.strip()}")
+        shapes[words[0]].insert(db.Box(*(int(word) for word in words[1:])))
+    return shapes
+
+
+def check(options, specs):
+    # Every fill shape against every other of its layer at the deck's fill spacing, whatever pass drew them, and
+    # against every shape that the fill keeps out of, at the kit's distance. Overlaps and touches count too.
+    layout, top = read_layout(options.design, options.top)
+    context["dbu"] = layout.dbu
+    for spec in specs:
+        index = layout.find_layer(spec.layer, FILL)
+        if index is not None and not top.shapes(index).is_empty():
+            sys.exit(f"fill: {options.design} holds {spec.name} fill already; check takes the unfilled GDS")
+    if options.fill:
+        fill_layout, fill_top = read_layout(options.fill, options.top)
+        if fill_layout.dbu != layout.dbu:
+            sys.exit(f"fill: {options.fill} has another database unit than {options.design}")
+        fill = fill_shapes(fill_layout, fill_top, specs)
+    else:
+        fill = read_rectangles(options.rectangles, specs)
+    rules = fill_space_rules(options.deck)
+    missing = [spec.name for spec in specs if spec.name not in rules]
+    if missing:
+        sys.exit(f"fill: {options.deck} gives no fill spacing for {' '.join(missing)}")
+
+    faults = 0
+    for spec in specs:
+        shapes = fill[spec.name]
+        if shapes.is_empty():
+            print(f"check: {spec.name:<9} no fill")
+            continue
+        rule, space = rules[spec.name]
+        markers = [(rule, pair) for pair in shapes.space_check(to_dbu(space)).each()]
+        touching = shapes.count() - shapes.merged().count()
+        line = f"check: {spec.name:<9} {shapes.count():>8} shapes, {len(markers)} under {space} um ({rule})"
+
+        reach = to_dbu(max(distance for layer, distance in spec.keepouts))
+        area = shapes.bbox().enlarged(reach, reach)
+        for layer, distance in spec.keepouts:
+            name = f"{layer[0]}/{layer[1]}"
+            index = layout.find_layer(*layer)
+            if index is None:
+                line += f"; to {name}: none drawn"
+                continue
+            design = db.Region(db.RecursiveShapeIterator(layout, top, index, area, True))
+            near = [(name, pair) for pair in shapes.separation_check(design, to_dbu(distance)).each()]
+            inside = shapes.interacting(design).count()
+            markers += near
+            touching += inside
+            line += f"; to {name}: {len(near)} under {distance} um, {inside} touching"
+        print(line)
+        for name, pair in markers[:20]:
+            centre = pair.bbox().center()
+            print(f"check: {spec.name:<9} {name} at ({centre.x * layout.dbu:.2f}, {centre.y * layout.dbu:.2f}), "
+                  f"{pair.distance() * layout.dbu:.3f} um")
+        if touching:
+            print(f"check: {spec.name:<9} {touching} fill shapes overlap or touch")
+        faults += len(markers) + touching
+    print("check: FAIL" if faults else "check: PASS")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Activ and metal fill of a streamed GDS, kept as a layout of its own.")
     parser.add_argument("--top", default="fretwork")
@@ -583,6 +661,14 @@ def main():
     compare_parser.add_argument("--region", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"), help="um")
     compare_parser.add_argument("--tolerance", type=float, default=2.0, help="percent of the region's area")
     compare_parser.add_argument("--clip", help="flat clip of the refilled GDS around the region")
+
+    check_parser = commands.add_parser("check", help="check the fill's spacing within each layer and to the design")
+    check_parser.add_argument("design", help="streamed GDS without fill")
+    source = check_parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--fill", help="fill layout")
+    source.add_argument("--rectangles", help="text file of fill rectangles in database units, as draw writes it")
+    check_parser.add_argument("--deck", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), EXTRA_DECK),
+                              help="deck of the kit's extra rules, which states the fill spacing")
     options = parser.parse_args()
 
     paths = [options.rules]
@@ -598,14 +684,16 @@ def main():
         paths += [options.design, options.fill_from, options.nets, options.def_file]
     elif options.command == "merge":
         paths += [options.design, options.fill]
-    else:
+    elif options.command == "compare":
         paths += [options.refilled, options.original]
+    else:
+        paths += [options.design, options.fill, options.rectangles, options.deck]
     for path in paths:
         if path and not os.path.isfile(path):
             sys.exit(f"fill: {path} does not exist")
 
     specs = layer_table(load_rules(options.rules))
-    return {"draw": draw, "merge": merge, "compare": compare}[options.command](options, specs)
+    return {"draw": draw, "merge": merge, "compare": compare, "check": check}[options.command](options, specs)
 
 
 if __name__ == "__main__":
