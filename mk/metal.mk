@@ -27,7 +27,7 @@ metal-function: $(METAL_DIR)/design.json
 METAL_BUILD := $(METAL_DIR)/build
 METAL_MAKE = $(MAKE) -C $(METAL_SRC) BUILD=../build METAL_START=$(abspath $(SPARE_BUILD)/flow) THREADS=$(THREADS)
 METAL_CHECKS := $(ECO_CHECKS) spare-check test-spare-check test-metal-compare fill-density test-fill-density \
-  fill-timing test-fill-timing gds-compare test-gds-compare
+  fill-space test-fill-space fill-timing test-fill-timing gds-compare test-gds-compare
 METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 METAL_VIEWS := views-1.4
 

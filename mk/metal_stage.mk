@@ -5,7 +5,8 @@
 # the fill stage's, under the name that the views and power scripts read, and the chains are the start's.
 METAL_WIRING := eco/1.4/wiring.tsv
 export METAL_WIRING
-FILL_DRAW_OPTIONS = --fill-from $(METAL_START)/fill.gds --nets $(FLOW_DIR)/metal_nets.txt --def $(FLOW_DIR)/final.def
+FILL_DRAW_OPTIONS = --fill-from $(METAL_START)/fill.gds --nets $(FLOW_DIR)/metal_nets.txt --def $(FLOW_DIR)/final.def \
+  --def $(FLOW_DIR)/metal_start.def
 
 $(FLOW_DIR)/metal_start.odb: $(METAL_START)/17_spares.odb
 	mkdir -p $(FLOW_DIR)/reports
@@ -40,7 +41,7 @@ $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/18_metal.odb
 	cp $< $@
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/18_metal.odb
 	test -f $@
-$(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt
+$(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt $(FLOW_DIR)/metal_start.def
 
 # The floorplan and scan targets are held on the final layout, with the start's netlist for the utilization at
 # the floorplan.

@@ -337,10 +337,17 @@ def def_net_wires(path, names, layer_names, dbu):
                 index += 7
             elif layer is not None and last is not None and word[0].isalpha() and word not in (
                     "MASK", "STYLE", "TAPER", "TAPERRULE", "SHAPE", "VIRTUAL", "USE", "WEIGHT", "SOURCE"):
-                # A via joins this layer to the one above or below, so both neighbours are cleared around it.
+                # A via named ViaN joins MetalN and the metal above. Any other via joins this layer to the one
+                # above or below, so both neighbours are cleared around it.
                 point = box(last[0], last[1], last[0], last[1]).enlarged(half, half)
-                position = layer_names.index(layer)
-                for neighbour in layer_names[max(position - 1, 0):position + 2]:
+                cut = re.match(r"Via(\d)_", word)
+                if cut and f"Metal{cut[1]}" in layer_names:
+                    position = layer_names.index(f"Metal{cut[1]}")
+                    joined = layer_names[position:position + 2]
+                else:
+                    position = layer_names.index(layer)
+                    joined = layer_names[max(position - 1, 0):position + 2]
+                for neighbour in joined:
                     regions[neighbour].insert(point)
                 index += 1
             else:
@@ -421,9 +428,16 @@ def draw(options, specs):
         names = [name for name in names if name]
         if not names:
             sys.exit(f"fill: {options.nets} names no net")
-        wires, missing = def_net_wires(options.def_file, names, list(METALS), layout.dbu)
+        # A fix's nets are taken from each DEF given, so that the places where they ran before are refilled too.
+        wires = {}
+        missing = {name.replace("\\", "") for name in names}
+        for path in options.def_file:
+            found, absent = def_net_wires(path, names, list(METALS), layout.dbu)
+            for name, region in found.items():
+                wires[name] = wires.get(name, db.Region()) + region
+            missing &= set(absent)
         if missing:
-            sys.exit(f"fill: no net {' '.join(missing[:10])} in {options.def_file}")
+            sys.exit(f"fill: no net {' '.join(sorted(missing)[:10])} in {' '.join(options.def_file)}")
         zones = {spec.name: wires[spec.name].sized(to_dbu(options.margin + spec.keepouts[0][1]))
                  if spec.name in wires else db.Region() for spec in specs}
     else:
@@ -645,7 +659,8 @@ def main():
     draw_parser.add_argument("--fill-from", help="fill layout to keep outside the region or the nets")
     draw_parser.add_argument("--region", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"), help="um")
     draw_parser.add_argument("--nets", help="file of net names, one a line")
-    draw_parser.add_argument("--def", dest="def_file", help="DEF that holds the nets' wires")
+    draw_parser.add_argument("--def", dest="def_file", action="append", default=[],
+                             help="DEF that holds the nets' wires, once or more")
     draw_parser.add_argument("--margin", type=float, default=1.0, help="um around the nets' wires")
     draw_parser.add_argument("--rectangles", help="text file of the metal fill rectangles in database units")
     draw_parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
@@ -681,7 +696,7 @@ def main():
             parser.error("--region and --nets exclude each other")
         if options.nets and not options.def_file:
             parser.error("--nets needs --def")
-        paths += [options.design, options.fill_from, options.nets, options.def_file]
+        paths += [options.design, options.fill_from, options.nets, *options.def_file]
     elif options.command == "merge":
         paths += [options.design, options.fill]
     elif options.command == "compare":
