@@ -46,6 +46,12 @@ def tie_net(group, index):
     return f"spare_g{group:02d}_low{index}"
 
 
+# The DEF escapes a name's brackets and slashes where the netlist gave them (u_apb_regs\/prdata_q\[16\]), and
+# names made on the database later are written bare.
+def unescaped(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def plural(count, word):
     return f"{count:,} {word}" if count == 1 else f"{count:,} {word}s"
 
@@ -93,6 +99,33 @@ def signal_pins(cells, master, direction):
         raise CheckError(f"the LEF has no cell {master}")
     return sorted(name for name, pin in cells[master]["pins"].items()
                   if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND"))
+
+
+# WIRING TABLE
+# Rows of instance, pin, net and the start net's driver, tab-separated, with names as the database gives them.
+def read_wiring(path):
+    rows = []
+    for number, line in enumerate(read_lines(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4 or not all(fields):
+            raise CheckError(f"unparsed row {number} of {path}: {line.strip()[:120]}")
+        rows.append(tuple(fields))
+    if not rows:
+        raise CheckError(f"{path} has no rows")
+    return rows
+
+
+# Table names mapped to the DEF's. Two DEF names that read alike would make the match a guess.
+def def_names(names, kind):
+    found = {}
+    for name in names:
+        plain = unescaped(name)
+        if plain in found:
+            raise CheckError(f"the DEF names two {kind}s {plain} ({found[plain]} and {name})")
+        found[plain] = name
+    return found
 
 
 # LAYOUT
@@ -230,12 +263,28 @@ def check(arguments):
                and components[name]["master"] == planned[name][1]}
     spares = {name: entry for name, entry in present.items() if entry[1] != TIE_MASTER}
 
+    # USED SPARES
+    # Each table pin of a spare is left to the table's own verdict, and the spare's other pins are held as before.
+    wiring = read_wiring(arguments.used) if arguments.used else []
+    instances = def_names(components, "component") if wiring else {}
+    net_names = def_names(layout["nets"], "net") if wiring else {}
+    used = {}
+    for instance, pin, net, driver in wiring:
+        name = instances.get(instance, instance)
+        if name in spares:
+            used.setdefault(name, {})[pin] = net
+    used_groups = {spares[name][0] for name in used}
+
     # SPARE INPUTS
     problems = []
     inputs = 0
+    wired = 0
     for name, (group, master) in spares.items():
         own_ties = {tie_net(group, index) for index in range(TIES)}
         for pin in signal_pins(cells, master, "INPUT"):
+            if pin in used.get(name, {}):
+                wired += 1
+                continue
             inputs += 1
             net = pin_net.get((name, pin))
             if net is None:
@@ -244,7 +293,8 @@ def check(arguments):
                 problems.append(f"{name} {pin} is on {net}, not a tie net of g{group:02d}")
     verdicts.append((not problems and inputs > 0,
                      f"spare inputs: {inputs:,} inputs of {len(spares):,} spares"
-                     + (f", {listed(problems)}" if problems else " on tie nets of their own groups")))
+                     + (f", {listed(problems)}" if problems else " on tie nets of their own groups")
+                     + (f", {wired} more wired by the table" if wired else "")))
 
     # TIE NETS
     problems = []
@@ -268,7 +318,7 @@ def check(arguments):
                 problems.append(f"{name} also loads {', '.join(strangers[:3])}")
             if len(others) > MAX_TIE_LOADS:
                 problems.append(f"{name} has {len(others)} loads")
-            if not others:
+            if not others and group not in used_groups:
                 problems.append(f"{name} has no load")
             loads.append(len(others))
     span = f"{min(loads)} to {max(loads)} loads" if loads else "no loads"
@@ -279,14 +329,19 @@ def check(arguments):
     # SPARE OUTPUTS
     problems = []
     outputs = 0
+    wired = 0
     for name, (group, master) in spares.items():
         for pin in signal_pins(cells, master, "OUTPUT"):
+            if pin in used.get(name, {}):
+                wired += 1
+                continue
             outputs += 1
             net = pin_net.get((name, pin))
             if net is not None:
                 problems.append(f"{name} {pin} is on {net} ({plural(len(layout['nets'][net]['pins']), 'pin')})")
     verdicts.append((not problems and outputs > 0, f"spare outputs: {outputs:,} outputs"
-                                                   + (f", {listed(problems)}" if problems else " on no net")))
+                                                   + (f", {listed(problems)}" if problems else " on no net")
+                                                   + (f", {wired} more wired by the table" if wired else "")))
 
     # SPARE FLOPS AND CLOCK GATES
     # Every pin of theirs must be on a tie net of the group or on none, so that no clock, reset or chain reaches them.
@@ -296,7 +351,7 @@ def check(arguments):
         own_ties = {tie_net(group, index) for index in range(TIES)}
         for pin in cells[master]["pins"]:
             net = pin_net.get((name, pin))
-            if net is None:
+            if net is None or pin in used.get(name, {}):
                 continue
             use = layout["nets"][net]["use"]
             if use in ("CLOCK", "SCAN", "RESET"):
@@ -308,10 +363,42 @@ def check(arguments):
         if re.search(rf"\b{re.escape(name)}\b", layout["scan_text"]):
             problems.append(f"{name} is in the DEF's scan chains")
     flops = sum(1 for entry in sequential.values() if entry[1] == SPARE_FLOP)
+    used_sequential = sorted(name for name in used if name in sequential)
     verdicts.append((not problems and flops == GROUPS and len(sequential) == 2 * GROUPS,
                      f"spare flops and clock gates: {flops} flops and {len(sequential) - flops} clock gates"
                      + (f", {listed(problems)}" if problems else
-                        " with every pin on their own tie nets or open, none on a clock net or scan chain")))
+                        " with every pin on their own tie nets or open, none on a clock net or scan chain")
+                     + (f", except the table's pins of {', '.join(used_sequential)}" if used_sequential else "")))
+
+    # TABLE PINS
+    # A pin of the table must be on exactly the table's net, whether it belongs to a spare or to a cell that a
+    # spare now drives.
+    if wiring:
+        problems = []
+        others = 0
+        for instance, pin, net, driver in wiring:
+            name = instances.get(instance)
+            if name is None:
+                problems.append(f"the table's {instance} is not in the layout")
+                continue
+            if name in planned and name not in spares:
+                problems.append(f"the table wires {instance}, which is no spare gate or flop")
+                continue
+            master = components[name]["master"]
+            if pin not in cells.get(master, {}).get("pins", {}):
+                problems.append(f"{instance} ({master}) has no pin {pin}")
+                continue
+            others += name not in spares
+            found = pin_net.get((name, pin))
+            if found is None:
+                problems.append(f"{instance} {pin} is on no net, not {net}")
+            elif found != net_names.get(net):
+                problems.append(f"{instance} {pin} is on {unescaped(found)}, not {net}")
+        pins = sum(len(entry) for entry in used.values())
+        verdicts.append((not problems and bool(used),
+                         f"used spares: {plural(len(used), 'spare')} with {plural(pins, 'pin')} in "
+                         f"{arguments.used}" + (f" and {plural(others, 'pin')} of other cells" if others else "")
+                         + (f", {listed(problems)}" if problems else ", each on the table's net")))
 
     # GROUP PLACES
     members = {}
@@ -369,6 +456,11 @@ def check(arguments):
         x, y = places[group]
         lines.append(f"g{group:02d}    {x:8.1f} {y:8.1f} {len(members[group]):5d} {spreads[group]:9.1f} "
                      f"{served[group]:6d}")
+    if used:
+        lines += ["", f"{'used spare':<22} {'master':<18} pins"]
+        for name in sorted(used):
+            pins = ",".join(f"{pin}={net}" for pin, net in sorted(used[name].items()))
+            lines.append(f"{name:<22} {spares[name][1]:<18} {pins}")
     print("\n".join(lines))
     return 0 if all(passed for passed, text in verdicts) else 1
 
@@ -450,6 +542,38 @@ def bad_input(arguments):
         remove_pin(donor, instance, pin)
         add_pin(full, instance, pin)
 
+    # USED SPARES
+    # The last input of a spare gate in the table goes back to the least loaded tie net of its group, and the
+    # first input on a start net moves to the table's next start net. Only the table's own verdict may fail.
+    elif arguments.case in ("used_pin_tied", "used_pin_moved"):
+        if not arguments.used or not arguments.lef:
+            raise CheckError(f"the case {arguments.case} needs the wiring table (--used) and the LEF")
+        cells = read_lef(arguments.lef)
+        wiring = read_wiring(arguments.used)
+        instances = def_names(layout["components"], "component")
+        net_names = def_names(nets, "net")
+        masters = {instance: layout["components"][instances[instance]]["master"] for instance, *row in wiring
+                   if instance in instances}
+        gates = [(instances[instance], pin, net_names[net], driver) for instance, pin, net, driver in wiring
+                 if instance.startswith("spare_") and masters.get(instance, SPARE_FLOP) != SPARE_FLOP
+                 and net in net_names and pin in signal_pins(cells, masters[instance], "INPUT")]
+        if not gates:
+            raise CheckError(f"{arguments.used} wires no input of a spare gate in {arguments.def_file}")
+        if arguments.case == "used_pin_tied":
+            instance, pin, net, driver = gates[-1]
+            group = int(re.match(r"spare_g(\d+)_", instance).group(1))
+            tie = min((tie_net(group, index) for index in range(TIES)), key=lambda name: len(nets[name]["pins"]))
+            remove_pin(net, instance, pin)
+            add_pin(tie, instance, pin)
+        else:
+            starts = [row for row in gates if row[3] != "new"]
+            instance, pin, net, driver = starts[0]
+            other = next((row[2] for row in starts if row[2] != net), None)
+            if other is None:
+                raise CheckError(f"{arguments.used} has no second start net for {instance} {pin}")
+            remove_pin(net, instance, pin)
+            add_pin(other, instance, pin)
+
     if text == original:
         raise CheckError(f"the case {arguments.case} changed nothing in {arguments.def_file}")
     Path(arguments.output).write_text(text)
@@ -466,11 +590,14 @@ def main():
     command.add_argument("--distance-limit", type=float, default=DISTANCE_LIMIT_UM, help="um")
     command.add_argument("--reach-limit", type=float, default=DISTANCE_LIMIT_UM,
                          help="um, from a flop to the farthest cell of its nearest group")
+    command.add_argument("--used", metavar="WIRING_TABLE", help="the metal fix's table of the spares that it wires")
     command = commands.add_parser("bad-input", help="a copy of a good layout with one fault")
     command.add_argument("case", choices=("floating_input", "output_on_net", "missing_cell", "tie_overload",
-                                          "flop_on_clock"))
+                                          "flop_on_clock", "used_pin_tied", "used_pin_moved"))
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--output", required=True)
+    command.add_argument("--used", metavar="WIRING_TABLE", help="the wiring table, for the used spares' cases")
+    command.add_argument("--lef", help="the standard cells' LEF, for the used spares' cases")
     arguments = parser.parse_args()
 
     try:
