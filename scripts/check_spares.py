@@ -536,7 +536,8 @@ def bad_input(arguments):
     elif arguments.case == "tie_overload":
         full = max(ties, key=lambda tie: len(nets[tie]["pins"]))
         donor = next(tie for tie in ties if tie != full and len(nets[tie]["pins"]) > 2)
-        instance, pin = next((instance, pin) for instance, pin in nets[donor]["pins"] if instance != donor)
+        instance, pin = next((instance, pin) for instance, pin in nets[donor]["pins"]
+                             if instance != tie_name(0, int(donor.removeprefix(first_group + "low"))))
         if len(nets[full]["pins"]) - 1 != MAX_TIE_LOADS:
             raise CheckError(f"{full} has {len(nets[full]['pins']) - 1} loads, so one more is not {MAX_TIE_LOADS + 1}")
         remove_pin(donor, instance, pin)
