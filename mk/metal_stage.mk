@@ -5,6 +5,9 @@
 # the fill stage's, under the name that the views and power scripts read, and the chains are the start's.
 METAL_WIRING := eco/1.4/wiring.tsv
 export METAL_WIRING
+SPARE_STAGE_REPORT := $(FLOW_DIR)/reports/18_metal.txt
+SPARE_WIRING := $(METAL_WIRING)
+SPARE_CHECK_OPTIONS := --used $(METAL_WIRING)
 FILL_DRAW_OPTIONS = --fill-from $(METAL_START)/fill.gds --nets $(FLOW_DIR)/metal_nets.txt --def $(FLOW_DIR)/final.def \
   --def $(FLOW_DIR)/metal_start.def
 
@@ -39,6 +42,8 @@ $(FLOW_DIR)/18_metal.odb: $(FLOW_DIR)/18_metal_load.odb $(FLOW_DIR)/spare_dont_t
   $(FLOW_DIR)/metal_nets.txt $(CHAIN_REPORT) scripts/spare_route.py flow/stage_report.tcl
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/18_metal.odb
 	cp $< $@
+$(SPARE_STAGE_REPORT): $(FLOW_DIR)/18_metal.odb
+	test -f $@
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/18_metal.odb
 	test -f $@
 $(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt $(FLOW_DIR)/metal_start.def
