@@ -48,6 +48,14 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/
 	test -f $@
 $(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt $(FLOW_DIR)/metal_start.def
 
+# SPARE MAP
+# The used spares take a column of their own with the nets of the wiring table.
+.PHONY: spare-map
+spare-map: $(VIEWS)/spare_map.tsv
+$(VIEWS)/spare_map.tsv: $(FLOW_DIR)/final.def $(METAL_WIRING) scripts/spare_map.py scripts/spare_route.py
+	mkdir -p $(VIEWS)
+	python3 scripts/spare_map.py --def $< --used $(METAL_WIRING) --output $@
+
 # The floorplan and scan targets are held on the final layout, with the start's netlist for the utilization at
 # the floorplan.
 check-floorplan: $(FLOW_DIR)/final.def
