@@ -115,7 +115,7 @@ foreach chain $chains {
   }
 }
 
-# Spare flops of release 1.3 stay out of the chains, with their scan pins tied.
+# Spare flops stay out of the chains with their scan pins tied, also those that a metal fix wires.
 set flops 0
 set spares 0
 foreach {name cell} [array get cells] {
