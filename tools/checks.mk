@@ -51,6 +51,17 @@ $(CHECKS)/chain_swap/rejected: $(FLOW_DIR)/final.v tests/cases/chain_swap.sed sc
 	grep "^FAIL: chain 2, flop 0 " $(@D)/trace.txt
 	touch $@
 
+# A netlist with the spare flop of group 32 stitched in at the head of chain 7 must fail the trace. That flop is
+# one that release 1.4 wires, so the case holds for used spares too.
+$(CHECKS)/spare_in_chain/rejected: $(FLOW_DIR)/final.v tests/cases/spare_in_chain.sed scripts/scan_flush.tcl
+	mkdir -p $(@D)
+	sed -f tests/cases/spare_in_chain.sed $< > $(@D)/final.v
+	! cmp -s $< $(@D)/final.v
+	tclsh scripts/scan_flush.tcl $(@D)/final.v $(CHAIN_REPORT) $(@D)/lengths.f > $(@D)/trace.txt; test $$? -eq 1
+	grep "^FAIL: chain 7 holds the spare flop spare_g32_sdfrbpq_1$$" $(@D)/trace.txt
+	rm $(@D)/final.v
+	touch $@
+
 # RESET CHECK (poppy)
 # The RTL needs the kit's models too, for its clock gate cell and the SRAM.
 $(CHECKS)/reset/rtl.passed: $(RTL_LIST) $(RTL_SOURCES) tests/reset/reset_x_tb.sv
