@@ -8,5 +8,6 @@ scan-flush: $(CHECKS)/scan/passed
 reset-check: $(CHECKS)/reset/rtl.passed $(CHECKS)/reset/final.passed
 
 # Each check must reject a bad input made at run time from a rule in tests/cases.
-test-scan-flush: $(CHECKS)/scan_cut/rejected $(CHECKS)/clock_mix/rejected $(CHECKS)/chain_swap/rejected
+test-scan-flush: $(CHECKS)/scan_cut/rejected $(CHECKS)/clock_mix/rejected $(CHECKS)/chain_swap/rejected \
+  $(CHECKS)/spare_in_chain/rejected
 test-reset-check: $(CHECKS)/pready_reset/rejected
