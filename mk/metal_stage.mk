@@ -44,6 +44,7 @@ $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/18_metal.odb
 	cp $< $@
 $(SPARE_STAGE_REPORT): $(FLOW_DIR)/18_metal.odb
 	test -f $@
+$(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt): $(METAL_WIRING)
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/18_metal.odb
 	test -f $@
 $(FLOW_DIR)/fill.gds: $(METAL_START)/fill.gds $(FLOW_DIR)/metal_nets.txt $(FLOW_DIR)/metal_start.def

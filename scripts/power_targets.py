@@ -151,6 +151,10 @@ def evaluate(run, folder, corner):
             raise CheckError(f"{missing} flop clock pins have no activity")
         tied = int(re.search(r"^tied_flops (\d+)$", text, re.MULTILINE).group(1))
         result["tied_flops"] = tied
+        used = re.search(r"^used_spare_flops (\d+) gated (\d+)$", text, re.MULTILINE)
+        if not used:
+            raise CheckError(f"{run}.activity.txt has no used_spare_flops line")
+        result["used_spare_flops"], result["used_spare_gated"] = int(used.group(1)), int(used.group(2))
         roots = re.findall(r"^root (\S+) period_ns (\S+) flops (\d+) gated (\d+) rising_edges (\S+)$",
                            text, re.MULTILINE)
         if not roots:
@@ -172,7 +176,8 @@ def evaluate(run, folder, corner):
             possible += int(port_flops) * counts[port]
         if flop_count == 0 or rising == 0:
             raise CheckError("no flop clock edges in the window")
-        # Flops with a tied clock are flops not behind a clock gate.
+        # Flops with a tied clock are flops not behind a clock gate. Used spare flops are among the traced ones,
+        # since they take leaves of gated clocks.
         result["gated_share"] = gated / (flop_count + tied)
         result["removed_share"] = 1 - rising / possible
 
@@ -270,6 +275,9 @@ def check(arguments):
     # The tied column is printed only where spare flops are, so that the tables of earlier releases are rebuilt
     # unchanged.
     tied = max(result.get("tied_flops") or 0 for result in results.values())
+    used = max(result.get("used_spare_flops") or 0 for result in results.values())
+    used_gated = min((result["used_spare_gated"] for result in results.values() if "used_spare_gated" in result),
+                     default=0)
     lines = [f"Standard-cell power at {corner}, final netlist with extracted parasitics and propagated clocks, "
              "each run in its own window",
              "",
@@ -313,7 +321,9 @@ def check(arguments):
         lowest = min(shares) * 100
         verdicts.append((lowest >= arguments.gated_min,
                          f"flops behind clock gates: {lowest:.1f}% in every run (target {arguments.gated_min:g}%)"
-                         + (f", the {tied} spare flops with a tied clock counted as not gated" if tied else "")))
+                         + (f", the {tied} spare flops with a tied clock counted as not gated" if tied else "")
+                         + (f", the {used} used spare flops counted by their clocks ({used_gated} behind gates)"
+                            if used else "")))
     idle = results["idle"]
     if "gates" not in idle:
         verdicts.append((False, "clock gates with the pen absent: not checked"))

@@ -6,6 +6,24 @@ set tie_cells {sg13g2_tielo sg13g2_tiehi}
 set spare_pattern spare_*
 set bench_scope fretwork_tb/dut
 
+# USED SPARES
+# A metal fix's wiring table names the spares that it wires. Only those may leave their tied clock.
+set used_spares {}
+if {[info exists ::env(SPARE_WIRING)] && $::env(SPARE_WIRING) ne ""} {
+  set channel [open $::env(SPARE_WIRING)]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set instance [lindex [split $line \t] 0]
+    if {[string match $spare_pattern $instance] && $instance ni $used_spares} {
+      lappend used_spares $instance
+    }
+  }
+  close $channel
+  if {[llength $used_spares] == 0} {
+    error "the wiring table $::env(SPARE_WIRING) names no spare cell"
+  }
+}
+
 # ROUTED BLOCK AT THE SLOW CORNER
 # A bad-input run reads its own copy of the netlist, beside the flow's parasitics.
 set routed_netlist $checkpoints/final.v
@@ -115,24 +133,39 @@ foreach clock [all_clocks] {
 
 # FLOPS
 # Flops on an ungated branch take the constraint's clock activity in place of the dump's, which is the same
-# count of edges. A spare flop's clock is tied, so it is counted apart and has no edges.
+# count of edges. An unused spare flop's clock is tied, so it is counted apart and has no edges. A used spare
+# flop takes a leaf of a gated clock, so it is traced and counted as a gated flop like the registers beside it.
 set flop_table [open $power_dir/$run.flops.tsv w]
 puts $flop_table "flop\troot\tgates\trising_edges"
 set without_activity 0
 set tied_flops 0
+set used_flops 0
+set used_gated 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $sram_master} {
     continue
   }
+  set name [get_full_name $cell]
+  set used [expr {$name in $used_spares}]
   lassign [trace_clock [get_nets -of_objects $pin]] gates root source
   if {$root eq "tied"} {
-    if {![string match $spare_pattern [get_full_name $cell]]} {
-      error "[get_full_name $cell] is no spare cell, but its clock pin is tied by net $source"
+    if {![string match $spare_pattern $name]} {
+      error "$name is no spare cell, but its clock pin is tied by net $source"
+    }
+    if {$used} {
+      error "$name is a used spare, but its clock pin is still tied by net $source"
     }
     incr tied_flops
-    puts $flop_table "[get_full_name $cell]\ttied\t0\t0.0"
+    puts $flop_table "$name\ttied\t0\t0.0"
     continue
+  }
+  if {[string match $spare_pattern $name] && !$used} {
+    error "$name is a spare that the wiring table does not use, but its clock comes from $root"
+  }
+  if {$used} {
+    incr used_flops
+    incr used_gated [expr {$gates > 0}]
   }
   lassign [get_property $pin activity] density duty origin
   if {$origin ni {vcd clock}} {
@@ -151,7 +184,7 @@ close $flop_table
 
 # CLOCK GATES
 # Each gate's output net and the net of the clock that it gates, with the count of gates above it, its root
-# and the rising edges at its output. A spare gate's clock is tied and its output open.
+# and the rising edges at its output. An unused spare gate's clock is tied and its output open.
 set gate_table [open $power_dir/$run.gates.tsv w]
 puts $gate_table "gate\tlevel\troot\tclock_net\tgated_net\trising_edges\torigin"
 foreach cell [get_cells -filter "ref_name == $clock_gate_cell" *] {
@@ -163,6 +196,10 @@ foreach cell [get_cells -filter "ref_name == $clock_gate_cell" *] {
     puts $gate_table [join [list [get_full_name $cell] 0 tied $clock_net - 0.0 tied] \t]
     continue
   }
+  if {[string match $spare_pattern [get_full_name $cell]] && [get_full_name $cell] ni $used_spares} {
+    error "clock gate [get_full_name $cell] is a spare that the wiring table does not use, but its clock comes\
+           from $root"
+  }
   set output [get_pins -of_objects $cell -filter "name == GCLK"]
   lassign [get_property $output activity] density duty origin
   set edges [format %.1f [expr {$density * $window_s / 2.0}]]
@@ -173,6 +210,7 @@ close $gate_table
 
 puts $summary "flop_clock_pins_without_activity $without_activity"
 puts $summary "tied_flops $tied_flops"
+puts $summary "used_spare_flops $used_flops gated $used_gated"
 dict for {port period} $root_period {
   puts $summary [format "root %s period_ns %s flops %d gated %d rising_edges %.1f" $port $period \
     [dict get $flops $port] [dict get $gated $port] [dict get $rising $port]]
