@@ -37,17 +37,19 @@ POWER_DUMP = plusargs=$$($(POWER_CHECK) plusargs $(1)) && \
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window $(FLOW_DIR)/final.v scripts/activity_window.sv $(POWER_BENCH)
 	$(call POWER_DUMP,$*,$(FLOW_DIR)/final.v,$(@D))
 
+# A metal fix's wiring table, in SPARE_WIRING, names the spare flops that may leave their tied clock.
 $(POWER_DIR)/%.activity.txt: $(POWER_DIR)/%.vcd scripts/power_targets.tcl flow/config.tcl constraints/func.sdc \
   $(FLOW_DIR)/final.spef
-	POWER_RUN=$* POWER_DIR=$(@D) $(ROUTER) scripts/power_targets.tcl > $(@D)/$*.router.log 2>&1 \
-	  || { tail -20 $(@D)/$*.router.log; exit 1; }
+	POWER_RUN=$* POWER_DIR=$(@D) SPARE_WIRING=$(SPARE_WIRING) $(ROUTER) scripts/power_targets.tcl \
+	  > $(@D)/$*.router.log 2>&1 || { tail -20 $(@D)/$*.router.log; exit 1; }
 
 # The check must fail when the pen-absent limit is 1% of full load, when the idle dump has lost its clock, on
 # the idle run of a netlist whose write-back unit gate is held open, on the full-load run of one whose FSK
-# decoder unit gate is held open, and on a flop that is no spare with its clock pin on a tie cell. The solver's
-# unit gate hides the FSK gate with the pen absent.
+# decoder unit gate is held open, on a flop that is no spare with its clock pin on a tie cell, and on an unused
+# spare flop with its clock pin on a leaf of the tree. The solver's unit gate hides the FSK gate with the pen
+# absent.
 test-power-targets: $(POWER_DIR)/limit_1pct/rejected $(POWER_DIR)/no_clock/rejected $(POWER_DIR)/gate_open/rejected \
-  $(POWER_DIR)/fsk_gate_open/rejected $(POWER_DIR)/tied_clock/rejected
+  $(POWER_DIR)/fsk_gate_open/rejected $(POWER_DIR)/tied_clock/rejected $(POWER_DIR)/spare_clock/rejected
 
 $(POWER_DIR)/limit_1pct/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt)
 	mkdir -p $(@D)
@@ -61,8 +63,8 @@ $(POWER_DIR)/no_clock/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt) test
 	cp $(POWER_DIR)/idle.rtl.log $(POWER_DIR)/idle.sim.log $(POWER_DIR)/idle.window $(@D)/
 	sed -f tests/cases/power_no_clock.sed $(POWER_DIR)/idle.vcd > $(@D)/idle.vcd
 	! cmp -s $(POWER_DIR)/idle.vcd $(@D)/idle.vcd
-	POWER_RUN=idle POWER_DIR=$(@D) $(ROUTER) scripts/power_targets.tcl > $(@D)/idle.router.log 2>&1 \
-	  || { tail -20 $(@D)/idle.router.log; exit 1; }
+	POWER_RUN=idle POWER_DIR=$(@D) SPARE_WIRING=$(SPARE_WIRING) $(ROUTER) scripts/power_targets.tcl \
+	  > $(@D)/idle.router.log 2>&1 || { tail -20 $(@D)/idle.router.log; exit 1; }
 	$(POWER_CHECK) check --dir $(@D) > $(@D)/check.txt; test $$? -eq 1
 	grep "^FAIL  idle: the clock clk is missing" $(@D)/check.txt
 	touch $@
@@ -84,21 +86,28 @@ $(GATE_OPEN): $(POWER_DIR)/%/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.tx
 	ln -s $(foreach run,$(filter-out $(GATE_RUN),$(POWER_RUNS)),$(abspath $(POWER_DIR))/$(run).*) $(@D)/
 	cp $(POWER_DIR)/$(GATE_RUN).rtl.log $(POWER_DIR)/$(GATE_RUN).window $(@D)/
 	$(call POWER_DUMP,$(GATE_RUN),$(@D)/final.v,$(@D))
-	POWER_RUN=$(GATE_RUN) POWER_DIR=$(@D) POWER_NETLIST=$(@D)/final.v $(ROUTER) scripts/power_targets.tcl \
-	  > $(@D)/$(GATE_RUN).router.log 2>&1 || { tail -20 $(@D)/$(GATE_RUN).router.log; exit 1; }
+	POWER_RUN=$(GATE_RUN) POWER_DIR=$(@D) POWER_NETLIST=$(@D)/final.v SPARE_WIRING=$(SPARE_WIRING) \
+	  $(ROUTER) scripts/power_targets.tcl > $(@D)/$(GATE_RUN).router.log 2>&1 \
+	  || { tail -20 $(@D)/$(GATE_RUN).router.log; exit 1; }
 	$(POWER_CHECK) check --dir $(@D) > $(@D)/check.txt; test $$? -eq 1
 	grep "^FAIL  $(GATE_FAIL)" $(@D)/check.txt
 	rm $(@D)/final.v $(@D)/$(GATE_RUN).vcd
 	touch $@
 
 # Only the clock trace is judged, so the idle run's window and dump of the unchanged netlist serve.
-$(POWER_DIR)/tied_clock/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt) tests/cases/power_tied_clock.sed
+CLOCK_TRACE_CASES := $(POWER_DIR)/tied_clock/rejected $(POWER_DIR)/spare_clock/rejected
+$(POWER_DIR)/tied_clock/rejected: TRACE_FAIL := block_last[1]$$_DFF_PP0_ is no spare cell, but its clock pin is tied \
+  by net net7436
+$(POWER_DIR)/spare_clock/rejected: TRACE_FAIL := spare_g00_sdfrbpq_1 is a spare that the wiring table does not use, \
+  but its clock comes from clk
+
+$(CLOCK_TRACE_CASES): $(POWER_DIR)/%/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt) tests/cases/power_%.sed
 	rm -rf $(@D) && mkdir -p $(@D)
-	sed -f tests/cases/power_tied_clock.sed $(FLOW_DIR)/final.v > $(@D)/final.v
+	sed -f tests/cases/power_$*.sed $(FLOW_DIR)/final.v > $(@D)/final.v
 	! cmp -s $(FLOW_DIR)/final.v $(@D)/final.v
 	ln -s $(abspath $(POWER_DIR))/idle.window $(abspath $(POWER_DIR))/idle.vcd $(@D)/
-	POWER_RUN=idle POWER_DIR=$(@D) POWER_NETLIST=$(@D)/final.v $(ROUTER) scripts/power_targets.tcl \
-	  > $(@D)/idle.router.log 2>&1; test $$? -ne 0
-	grep -F 'block_last[1]$$_DFF_PP0_ is no spare cell, but its clock pin is tied by net net7436' $(@D)/idle.router.log
+	POWER_RUN=idle POWER_DIR=$(@D) POWER_NETLIST=$(@D)/final.v SPARE_WIRING=$(SPARE_WIRING) $(ROUTER) \
+	  scripts/power_targets.tcl > $(@D)/idle.router.log 2>&1; test $$? -ne 0
+	grep -F '$(TRACE_FAIL)' $(@D)/idle.router.log
 	rm $(@D)/final.v
 	touch $@
