@@ -178,8 +178,9 @@ Run closure-1.3
 
 We cloned commit 30863b2 into an empty folder that has the sign-off's lock folder beside it, linked
 ``build/`` to an empty folder, and ran ``make THREADS=8 SPARE_SIGNOFF_FLAGS=--record signoff-all``,
-whose recipe then ran the three sign-offs one after the other. To fit the session we stopped it once
-release 1.1's sign-off was under way, built release 1.2 and 1.3 beside it (``make spares``), and ran
+whose recipe then ran the three sign-offs one after the other. The three take about 40 minutes each
+on this machine, two hours in a row, so we stopped it once release 1.1's sign-off was under way,
+built release 1.2 and 1.3 beside it (``make spares``), and ran
 ``make signoff-eco`` and ``make signoff-spares SPARE_SIGNOFF_FLAGS=--record`` side by side once 1.1's
 sign-off had ended. ``make signoff-all`` now runs these same steps (commit 21ab7ac). The final DEFs
 of release 1.2 (MD5 fa89ee3c906c8c87222d615b70488584) and 1.3 (MD5 3cad64cba516453bb21da70b4f8ca34e)
