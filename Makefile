@@ -61,7 +61,7 @@ include mk/eco_stage.mk
 else ifneq ($(SPARE_START),)
 include mk/spare_stage.mk mk/fill.mk mk/spare_check.mk
 else ifneq ($(METAL_START),)
-include mk/metal_stage.mk mk/fill.mk mk/spare_check.mk
+include mk/metal_stage.mk mk/fill.mk mk/spare_check.mk mk/gds_compare.mk
 else
 $(FLOW_DIR)/15_fill.odb: $(FLOW_DIR)/14_detail_route.odb flow/stage_report.tcl
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_power.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/15_fill.odb

@@ -57,6 +57,16 @@ $(VIEWS)/spare_map.tsv: $(FLOW_DIR)/final.def $(METAL_WIRING) scripts/spare_map.
 	mkdir -p $(VIEWS)
 	python3 scripts/spare_map.py --def $< --used $(METAL_WIRING) --output $@
 
+# GDS COMPARISON WITH RELEASE 1.3.1
+# The fix's masks are Metal1 to Metal4 and Via1 to Via3, drawn and fill, and each of the drawn ones must change.
+GDS_START := $(METAL_START)/final_fill.gds
+GDS_ECO := $(FLOW_DIR)/final_fill.gds
+GDS_CHANGED_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing \
+  Metal4.drawing Metal1.filler Metal2.filler Metal3.filler Metal4.filler
+GDS_REQUIRED_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing \
+  Metal4.drawing
+gds-compare test-gds-compare: $(GDS_START) $(GDS_ECO)
+
 # The floorplan and scan targets are held on the final layout, with the start's netlist for the utilization at
 # the floorplan.
 check-floorplan: $(FLOW_DIR)/final.def
