@@ -48,8 +48,10 @@ $(POWER_DIR)/%.activity.txt: $(POWER_DIR)/%.vcd scripts/power_targets.tcl flow/c
 # decoder unit gate is held open, on a flop that is no spare with its clock pin on a tie cell, and on an unused
 # spare flop with its clock pin on a leaf of the tree. The solver's unit gate hides the FSK gate with the pen
 # absent.
+# The spare case needs the spares of release 1.3 and later.
 test-power-targets: $(POWER_DIR)/limit_1pct/rejected $(POWER_DIR)/no_clock/rejected $(POWER_DIR)/gate_open/rejected \
-  $(POWER_DIR)/fsk_gate_open/rejected $(POWER_DIR)/tied_clock/rejected $(POWER_DIR)/spare_clock/rejected
+  $(POWER_DIR)/fsk_gate_open/rejected $(POWER_DIR)/tied_clock/rejected \
+  $(if $(SPARE_START)$(METAL_START),$(POWER_DIR)/spare_clock/rejected)
 
 $(POWER_DIR)/limit_1pct/rejected: $(POWER_RUNS:%=$(POWER_DIR)/%.activity.txt)
 	mkdir -p $(@D)
