@@ -42,4 +42,9 @@ if {[info exists ::env(PICTURE_NETS)]} {
 }
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 set image [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$reports/$layout.png"}]
-save_image -width $width $image
+# PICTURE_AREA gives the part of the die to draw, in um, as x1 y1 x2 y2.
+if {[info exists ::env(PICTURE_AREA)]} {
+  save_image -width $width -area $::env(PICTURE_AREA) $image
+} else {
+  save_image -width $width $image
+}

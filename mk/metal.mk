@@ -53,13 +53,17 @@ metal-views-commit: metal
 signoff-metal: metal-views metal-checks signoff/feed_points.toml
 	signoff run $(METAL_SIGNOFF_CONFIG) $(METAL_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_metal
 
-# README PICTURE OF RELEASE 1.4
-# The fix's wires and the spares that it uses, over the layout.
+# PICTURES OF RELEASE 1.4
+# The fix's wires and the cells on them over the die, and the west end at the APB slave, where six of the ten
+# spares sit.
+METAL_PICTURE = PICTURE=final PICTURE_NETS=$(abspath $(METAL_BUILD)/flow/metal_nets.txt) \
+  FLOW_DIR=$(METAL_BUILD)/flow QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
 metal-picture: metal flow/picture.tcl
-	PICTURE=final PICTURE_NETS=$(abspath $(METAL_BUILD)/flow/metal_nets.txt) PICTURE_WIDTH=900 \
-	  PICTURE_FILE=doc/metal.png FLOW_DIR=$(METAL_BUILD)/flow QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(METAL_BUILD)/flow/picture_metal.log 2>&1 \
+	PICTURE_WIDTH=900 PICTURE_FILE=doc/metal.png $(METAL_PICTURE) > $(METAL_BUILD)/flow/picture_metal.log 2>&1 \
 	  || { tail -20 $(METAL_BUILD)/flow/picture_metal.log; exit 1; }
+	PICTURE_WIDTH=700 PICTURE_AREA="120 1040 300 1350" PICTURE_FILE=doc/metal_west.png $(METAL_PICTURE) \
+	  > $(METAL_BUILD)/flow/picture_metal_west.log 2>&1 || { tail -20 $(METAL_BUILD)/flow/picture_metal_west.log; exit 1; }
 
 # The kit's extra DRC rules and the density rules on the filled GDS of release 1.4, each under a name of its own.
 metal-drc-extra: metal
