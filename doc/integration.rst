@@ -18,16 +18,26 @@ releases build from one clean checkout:
   ``build/eco/build/flow``, and its views in ``build/eco/build/views``;
 - ``make spares spare-views`` then builds release 1.3 from release 1.2's final database, in
   ``build/eco/spares/flow``, and its views in ``build/eco/spares/views``;
-- ``make signoff`` builds all three and signs off release 1.3, and ``make signoff-all`` runs the
-  sign-off of each release in turn, each with its own checks.
+- ``make metal metal-views`` then builds release 1.4 from release 1.3's final database, in
+  ``build/metal/build/flow``, and its views in ``build/metal/build/views``;
+- ``make signoff`` builds all four and signs off release 1.4, and ``make signoff-all`` runs the
+  sign-off of each release, each with its own checks.
 
-The text views of release 1.1 are in ``views/``, those of release 1.2 in ``views-1.2/`` and those of
-release 1.3 in ``views-1.3/``. The slow models of 1.1 and 1.2 differ by 2.3 ps at most, at
+The text views of release 1.1 are in ``views/``, those of release 1.2 in ``views-1.2/``, those of
+release 1.3 in ``views-1.3/`` and those of release 1.4 in ``views-1.4/``. The slow models of 1.1 and 1.2 differ by 2.3 ps at most, at
 ``rep_ready``, which enters the report queue beside the new cone.
 
 Release 1.3 adds spare cells and fill to release 1.2 (see *Spare cells* and *Fill and density*).
 Its function, pins, outline, placement of every other cell and clock tree are those of release
 1.2, and no wire of release 1.2 moved.
+
+Release 1.3.1 is release 1.3 with its fill drawn again, which mends one Metal5 fill spacing fault.
+Only the fill in its GDS differs from release 1.3.
+
+Release 1.4 adds ``STATUS[16] CHECK_ERROR`` and ``ID[19:16] REVISION`` (see *Interface of
+Fretwork-ASD*) by wiring spare cells of release 1.3 in the metal layers (see *Metal masks of release
+1.4*). Software tells the releases apart by ``ID.REVISION``, which reads 1 from release 1.4 on and 0
+before. Its pins, outline, placement, base layers and clock tree are those of release 1.3.
 
 Views
 -----
@@ -341,7 +351,9 @@ of the block's flops, denser in the lanes and the solver, so every flop has a gr
 
 The spare map, ``views-1.3/spare_map.tsv``, gives every spare and tie cell with its master, group,
 place in um, orientation and the tie net of each input. It is generated from the final DEF by
-``scripts/spare_map.py``.
+``scripts/spare_map.py``. Release 1.4 uses ten of the spares, listed with their pins and nets in
+``views-1.4/spare_map.tsv`` and in the wiring table ``eco/1.4/wiring.tsv``. The other 758 spares
+and every tie cell are as in release 1.3.
 
 A metal-only fix that uses spares changes Metal1 to Metal5 and the vias, and nothing else:
 
@@ -350,9 +362,34 @@ A metal-only fix that uses spares changes Metal1 to Metal5 and the vias, and not
 - for a spare flop, move its clock pin to a leaf of the clock tree and its reset to the domain's
   synchronized reset, and its scan pins into a chain or to the scan enable's inactive level;
 - stream the database again, clear and refill the metal fill around the changed nets with
-  ``scripts/fill.py draw --fill-from fill.gds --nets FILE --def final.def``, and merge the new fill;
-  its Activ layer must keep its checksum, since the base layers do not change;
+  ``scripts/fill.py draw --fill-from fill.gds --nets FILE --def final.def --def start.def``, so that
+  the places where the nets ran before are refilled too, and merge the new fill; its Activ layer
+  must keep its checksum, since the base layers do not change;
 - rebuild the netlists, SPEF, timing models, LEF (unchanged but for its date) and power results.
+
+Metal masks of release 1.4
+--------------------------
+
+Release 1.4 differs from release 1.3.1 in the masks below and in no other. The project's GDS
+comparison (``make metal-checks``, ``scripts/gds_compare.py``) takes an XOR of the two filled GDS
+files on every layer and datatype, and fails on a difference outside this list.
+
+===================  ==========================================================================
+layer                change
+===================  ==========================================================================
+Metal1               pin access of the used spares and the rewired pins, and fill around them
+Via1, Via2, Via3     vias of the 31 changed nets
+Metal2, Metal3       the changed nets' wires, the flag's 1.9 mm run on Metal3, and fill around
+                     them
+Metal4               the changed nets' wires, and fill around them
+===================  ==========================================================================
+
+Every base layer (Activ with its fill, GatPoly, wells, implants, Cont), Via4, Metal5 with its fill,
+TopVia1, TopMetal1 with its fill, TopVia2 and TopMetal2 are unchanged. The LEF and the pins are
+those of release 1.3, and the timing models and power results were built again (``views-1.4/``):
+the largest change is the setup requirement of ``paddr`` at ``pclk``, up to 0.112 ns more at the
+slow corner (``paddr[2]``) and 0.051 ns at the fast one, since the ``ID`` decode now also reaches
+read-data bit 16 through two more gates. The slow model's ``pclk`` arrival moved by 1 ps.
 
 Fill and density
 ----------------
@@ -380,10 +417,12 @@ TopMetal1   16.17 (15.7 to 16.8)  38.84 (38.0 to 40.5)  25 to 70
 TopMetal2   0                     0                     the chip's
 ==========  ====================  ====================  ====================
 
-Every rule passes on the block alone but TopMetal2's minimum. The kit's extra DRC rules found one
-spot where two Metal5 fill shapes stand 0.41 um apart corner to corner at (285.3, 1181.3) um, under
-the 0.42 um of M5Fil.b. The chip's DRC with the extra rules will show it until the fill is mended. The global figures are the block's own
-share, and the chip judges them over the whole die. The sign-off's extraction, and so the SPEF and
+Every rule passes on the block alone but TopMetal2's minimum. In release 1.3 the kit's extra DRC
+rules found one spot where two Metal5 fill shapes stood 0.41 um apart corner to corner at (285.3,
+1181.3) um, under the 0.42 um of M5Fil.b. Release 1.3.1 draws the fill again without it, which takes
+out that one shape and moves no figure above, and its GDS passes the extra rules. Release 1.4 keeps
+that fill outside the few places that it refills. The global figures are the block's own share, and
+the chip judges them over the whole die. The sign-off's extraction, and so the SPEF and
 the timing models, does not see the fill. Extracted with the metal fill as grounded shapes, which
 overstates its effect, the worst setup slack falls from +1.002 to +0.872 ns at the slow corner and
 hold stays met (+0.085 ns at the fast corner).

@@ -1,6 +1,37 @@
 Fretwork-ASD release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds two register fields and is made in the metal layers alone, on the layout of release
+1.3.1. No cell is added, removed, moved or resized, and every base layer, every cell and every wire
+of the nets that the fix does not need stay as they were.
+
+- ``STATUS[16] CHECK_ERROR`` reads 1 once a report with ``check_ok`` 0 has entered the report queue
+  since the core reset. It is taken into the snapshot with the other ``STATUS`` fields and cleared
+  only by the core reset.
+- ``ID[19:16] REVISION`` reads 1. It reads 0 in every earlier release.
+- Ten spare cells of release 1.3 carry the change: two flops (``CHECK_ERROR`` on the report
+  queue's gated clock, and snapshot bit 15 on the snapshot's), two ``buf_8`` repeaters across the
+  die, three inverters, an ``a21oi``, an ``a22oi`` and a ``nand3``. The used spares are marked in
+  ``views-1.4/spare_map.tsv``. Both flops are out of the scan chains, which costs 44 of about
+  317,000 stuck-at faults.
+- 31 nets change, routed on Metal1 to Metal4 while every other wire was held. The masks of the fix
+  are Metal1 to Metal4 and Via1 to Via3, drawn shapes and fill. The fill is redrawn only around the
+  changed nets.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with its fill drawn again by the corrected fill script. Its database,
+netlist, views and sign-off figures are those of release 1.3, and only the fill in its GDS differs.
+One Metal5 fill shape of release 1.3 stood 0.41 um from another corner to corner, under the 0.42 um
+of the kit's rule M5Fil.b. The fill script's passes kept their spacing only to shapes in the same
+free polygon, so a shape of a later pass could come too close to one in a neighbouring polygon. Each
+pass now keeps its full spacing to every shape placed before it. On release 1.3 this removes that
+one shape, and every other fill shape stays.
+
 Release 1.3
 -----------
 
