@@ -10,13 +10,15 @@ synth = "build/metal/build/synth/fretwork.v"
 def = "build/metal/build/flow/final.def"
 gds = "build/metal/build/flow/final_fill.gds"
 
+# The constraints of release 1.4 are the patched copy's, whose crossing bounds also find a register by its output
+# net, so that the spare flop of snapshot bit 15 keeps the snapshot's bound.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/metal/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/metal/src/constraints/shift.sdc"]
 
 # The kit's SRAM views limit A_DOUT to 0.064 pF; the flow platform's copy of the same view has a limit that
 # no wire meets, so the kit's views are named here.
