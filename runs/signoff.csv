@@ -43,6 +43,28 @@ fretwork-eco,setup_slack_ns,0.984492
 fretwork-eco,synth_cells,37681
 fretwork-eco,timed_endpoints,44602
 fretwork-eco,wire_length_um,2.80432e+06
+fretwork-metal,bench_cycles,19277
+fretwork-metal,bench_idle_from_ns,1311
+fretwork-metal,bench_idle_to_ns,175231
+fretwork-metal,bench_power_from_ns,875
+fretwork-metal,bench_power_to_ns,167631
+fretwork-metal,bench_quarter_from_ns,875
+fretwork-metal,bench_quarter_to_ns,298140
+fretwork-metal,bench_samples_per_kcycle,3000
+fretwork-metal,bench_solver_latency_cycles,686
+fretwork-metal,cell_area_um2,784000
+fretwork-metal,core_area_um2,2.85335e+06
+fretwork-metal,die_area_um2,3.06602e+06
+fretwork-metal,excepted_endpoints,12610
+fretwork-metal,exceptions,17
+fretwork-metal,hold_slack_ns,0.073246
+fretwork-metal,max_delays_ns,8.695
+fretwork-metal,period_ns,8.695
+fretwork-metal,power_mw,27.1137
+fretwork-metal,setup_slack_ns,0.982736
+fretwork-metal,synth_cells,37416
+fretwork-metal,timed_endpoints,44608
+fretwork-metal,wire_length_um,2.81629e+06
 fretwork-spares,bench_cycles,19277
 fretwork-spares,bench_idle_from_ns,1311
 fretwork-spares,bench_idle_to_ns,175231
