@@ -899,8 +899,9 @@ flop keeps the snapshot's crossing bound, because the constraints now also find 
 output net, and the fix names that net ``u_apb_regs/snapshot_q[15]``.
 
 Checks of 1.4. The sign-off configuration of release 1.4 includes the locked limits, proves the
-layout against the synthesis of the 1.4 sources, and keeps ports, pins, pin order, outline,
-placement, base layers and clock tree of release 1.3's final DEF, with the layers from Via4 up. The
+layout against the synthesis of the 1.4 sources, times both modes with the patched copy's
+constraints, and keeps ports, pins, pin order, outline, placement, base layers and clock tree of
+release 1.3's final DEF, with the layers from Via4 up. The
 two used spare flops are the clock tree's only exception. Its goals are no cell added, removed,
 moved or resized and at most the plan's 31 rerouted nets. The stage's own comparison derives the nets
 that may change from the wiring table and the start DEF, not from the edit. The frozen check reads the
