@@ -62,6 +62,16 @@ closure-1.3          full sign-off      +0.984      0      +0.225 / +0.073   n/a
 release-1.3          release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 density-1.3          DRC, density       --          --     --                --        1      2.85, 59.0%
 drc_extra-1.3        DRC, extra rules   --          --     --                --        2      2.85, 59.0%
+trial-1.4            metal fix          +1.002      0      +0.147 / +0.072   n/a       0      2.85, 59.0%
+metal-1              metal fix, fill    +1.002      0      +0.147 / +0.072   n/a       0      2.85, 59.0%
+drc_extra-1.3.1      DRC, extra rules   --          --     --                --        0      2.85, 59.0%
+density-1.3.1        DRC, density       --          --     --                --        1      2.85, 59.0%
+density-1.4          DRC, density       --          --     --                --        1      2.85, 59.0%
+drc_extra-1.4        DRC, extra rules   --          --     --                --        0      2.85, 59.0%
+closure-1.4          full sign-off      -3.095      -3.10  +0.225 / +0.073   n/a       0      2.85, 59.0%
+closure-1.4b         full sign-off      +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
+release-1.3.1        release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
+release-1.4          release sign-off   +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -91,3 +101,6 @@ Records:
   closure-1.2, release-1.2, drc_extra-1.2)
 - ``spares-1.3.rst``: spare cells and fill of release 1.3, its sign-off and release runs (spares-1,
   preview13, density-scratch, closure-1.3, release-1.3, density-1.3, drc_extra-1.3)
+- ``metal-1.4.rst``: the fill of release 1.3.1 and the metal-only fix of release 1.4, their sign-off
+  and release runs (trial-1.4, metal-1, drc_extra-1.3.1, density-1.3.1, density-1.4, drc_extra-1.4,
+  closure-1.4, closure-1.4b, release-1.3.1, release-1.4)
