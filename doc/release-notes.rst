@@ -21,6 +21,30 @@ of the nets that the fix does not need stay as they were.
   are Metal1 to Metal4 and Via1 to Via3, drawn shapes and fill. The fill is redrawn only around the
   changed nets.
 
+Release 1.4 is signed off: in the clean-checkout build of commit 5fb89a2 (run ``closure-1.4``), with
+the sign-off configuration of commit 165c14e, run ``closure-1.4b`` recorded its figures with SIGNOFF
+PASS and the release run ``release-1.4`` ended in SIGNOFF PASS. The frozen check held ports, pins,
+pin order, outline, placement, base layers, the clock tree (the two used spare flops aside) and the
+wiring from Via4 up to release 1.3's final DEF. The kit's extra DRC rules found no marker on its GDS
+(``drc_extra-1.4``), and the sign-off's density run failed only TopMetal2's minimum
+(``density-1.4``). The first sign-off of 1.4 in ``closure-1.4`` failed one path, because its
+configuration named the checkout's constraints and not the patched copy's (``runs/metal-1.4.rst``).
+
+====================================  ==================  ==========================
+figure                                goal or limit       release 1.4
+====================================  ==================  ==========================
+cells added, removed, moved, resized  0, 0, 0, 0          0, 0, 0, 0
+nets rerouted (sign-off's count)      <= 31               31
+used spares                           --                  10 of 768
+new paths, setup and hold (flow)      >= 0                +4.308 ns, +0.268 ns
+setup slack, slow corner              >= 0                +0.983 ns
+hold slack, fast and slow corners     >= 0                +0.073, +0.225 ns
+flops behind clock gates              >= 90%              98.8% (46 unused spares)
+layers that differ from 1.3.1         Metal1 to Metal4,   Metal1 to Metal4, Via1 to
+                                      Via1 to Via3        Via3, drawn and fill
+mutants, first and control draw       85%, 70%            27 of 30, 19 of 20
+====================================  ==================  ==========================
+
 Release 1.3.1
 -------------
 
@@ -31,6 +55,12 @@ of the kit's rule M5Fil.b. The fill script's passes kept their spacing only to s
 free polygon, so a shape of a later pass could come too close to one in a neighbouring polygon. Each
 pass now keeps its full spacing to every shape placed before it. On release 1.3 this removes that
 one shape, and every other fill shape stays.
+
+Release 1.3.1 is signed off: in the build of ``closure-1.4`` its sign-off passed against release
+1.3's record on the refilled GDS (SIGNOFF PASS, 32 passed), and the release run ``release-1.3.1``
+ended in SIGNOFF PASS. On the same GDS the kit's extra DRC rules found no marker
+(``drc_extra-1.3.1``), and the sign-off's density run failed only TopMetal2's minimum
+(``density-1.3.1``).
 
 Release 1.3
 -----------
@@ -64,7 +94,7 @@ check held ports, pins, pin order, outline, placement and clock tree to release 
 the spares as the clock tree's only exception, and the goals held the cells added to 1,008, none
 moved, resized or removed, and the nets rerouted to the 240 tie nets. Two faults of our own scripts
 were fixed on the way (``runs/spares-1.3.rst``). The kit's extra DRC rules found one Metal5 fill
-spacing fault, which is listed and not yet mended.
+spacing fault, which release 1.3.1 mends.
 
 ====================================  ==================  ==========================
 figure                                goal or limit       release 1.3
@@ -135,6 +165,42 @@ What was run again
 - The views of release 1.2 (``views-1.2/``), their read-back and its bad views.
 - The kit's extra DRC rules on the ECO'd GDS (``make eco-drc-extra``).
 - Release 1.1's own sign-off, from the same checkout, against its record.
+
+Targets of releases 1.2 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README gave these two columns until release 1.4, from the runs ``release-1.2`` (commit 89d9750)
+and ``release-1.1b`` (commit b8fd1cf).
+
+==========================================  ========================  ==========================  ==========================
+target                                      limit                     release 1.2                 release 1.1
+==========================================  ========================  ==========================  ==========================
+core clock, slow corner, with OCV           115 MHz (8.695 ns)        setup slack +0.984 ns       +0.984 ns
+APB clock                                   50 MHz                    met                         met (in the setup slack)
+hold, fast and slow corners                 >= 0                      +0.073 ns, +0.225 ns        +0.073 ns, +0.225 ns
+scan shift and capture at 25 MHz            setup and hold >= 0       +2.672 ns, +0.073 ns        +2.672 ns, +0.073 ns
+port budgets (3.5, 4.3 and 10 ns)           as constrained            met; port skew 0.154 ns     met; port skew 0.155 ns
+samples within a burst                      3 per cycle               3,000 per 1,000 cycles      3,000 per 1,000 cycles
+solver report after the last sample         <= 1,000 cycles           686 cycles                  686 cycles
+pen-absent power against full load          <= 15%                    4.3% (0.84 of 19.43 mW)     4.3% (0.84 of 19.43 mW)
+quarter-rate power against full load        <= 40%                    32.3% (6.27 of 19.43 mW)    32.3% (6.27 of 19.43 mW)
+flops behind clock gates                    >= 90%                    99.6% in every run          99.6% in every run
+static IR drop per rail                     <= 3%                     0.101% (1.09 mV)            0.101% (1.09 mV)
+die area                                    <= 3,367,920 um2          3,066,021 um2               3,066,021 um2
+starting utilization                        56%                       as release 1.1              55.92% (58.5% routed)
+outline                                     about 1.6:1               as release 1.1              1.649:1, 2,229 by 1,375 um
+SRAM area                                   six 512x64                900,614 um2                 900,614 um2
+signals on Metal1 to Metal5                 nothing above Metal5      none above Metal5           none above Metal5
+global routing with the usual reserve       no overflow               as 1.1, ECO incremental     0 tracks over
+DRC and LVS                                 clean                     0 markers, LVS clean        0 markers, LVS clean
+density of the block's layers (kit)         kit's minimums, maximums  not filled                  not filled
+                                            and 800 um windows
+mutants caught, first and control draw      85% and 70%               27 of 30, 19 of 20          27 of 30, 18 of 20
+cells                                       about 32,000 (plan)       37,681 at synthesis         37,479 at synthesis
+ECO: start cells moved, resized             (ECO goals) 0, 0          0, 0                        --
+ECO: cells added, removed, nets rerouted    (goals of each release)   25, 26, 95                  --
+                                            1.2: 40, 40, 100
+==========================================  ========================  ==========================  ==========================
 
 Release 1.1
 -----------
