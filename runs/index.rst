@@ -72,6 +72,7 @@ closure-1.4          full sign-off      -3.095      -3.10  +0.225 / +0.073   n/a
 closure-1.4b         full sign-off      +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 release-1.3.1        release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 release-1.4          release sign-off   +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
+release-all          release sign-off   +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -103,4 +104,4 @@ Records:
   preview13, density-scratch, closure-1.3, release-1.3, density-1.3, drc_extra-1.3)
 - ``metal-1.4.rst``: the fill of release 1.3.1 and the metal-only fix of release 1.4, their sign-off
   and release runs (trial-1.4, metal-1, drc_extra-1.3.1, density-1.3.1, density-1.4, drc_extra-1.4,
-  closure-1.4, closure-1.4b, release-1.3.1, release-1.4)
+  closure-1.4, closure-1.4b, release-1.3.1, release-1.4, release-all)

@@ -235,3 +235,27 @@ and own checks up to date and compared the record:
 CI, on commit 165c14e in a clean clone with an empty HOME, ran green in 16.5 minutes beside the two
 sign-offs of closure-1.4b and release-1.3.1. It now runs the function checks of release 1.4's copy,
 which holds release 1.2's patches as well, in place of release 1.2's.
+
+Run release-all on a new machine
+--------------------------------
+
+The build machine was replaced after release-1.4, with the same tool versions (sign-off command
+1.6d). We cloned commit cd56a9b into an empty folder with the sign-off's lock folder beside it,
+linked ``build/`` to an empty folder, and ran ``make THREADS=8 SIGNOFF_FLAGS=--release
+signoff-all``, so that every release met the release bars against its record. It ran through in
+47 minutes, release 1.1 first and then the other three side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS fretwork: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fretwork-eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fretwork-metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fretwork-spares: 32 passed; not applicable: levels, faults
+
+Each of the four compared its record (24 of 24) and its views (25 of 25 for releases 1.1 and 1.2,
+26 of 26 for 1.3 and 1.4). The frozen checks passed with 7 of 7 items for releases 1.2 and 1.3 and
+14 of 14 for release 1.4. The layouts came out byte for byte as before: final DEF MD5
+``fa89ee3c...`` (1.2), ``3cad64cb...`` (1.3) and ``1d28a30f...`` (1.4), and filled GDS sha256
+``64ae6735...`` (1.3.1) and ``74d52b0d...`` (1.4). The density and extra-rule runs on those two GDS
+files were not repeated, since their inputs did not change. CI on the same commit, in a clean clone
+with an empty HOME beside this run, passed in 8 minutes.
