@@ -29,6 +29,7 @@ include mk/eco.mk
 include mk/spares.mk
 include mk/density.mk
 include mk/metal.mk
+include mk/grade.mk
 
 # STAGES
 synth: $(NETLIST)
