@@ -23,6 +23,11 @@ set_flatten_separator /
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+# Release 2.0 builds for a share of its period (SYNTH_AIM), because its slices' fold and rotation paths came out of
+# layout with less slack than gatesyn's estimate gave them. The releases before it aim at the whole period.
+if {[info exists ::env(SYNTH_AIM)]} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
 
 # SOURCES
 set sources {}
