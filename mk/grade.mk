@@ -25,13 +25,17 @@ grade-function: $(GRADE_DIR)/design.json
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/grade_function
 
 # GRADE BUILD
-# The layout build runs in the copy's build folder; the spare build takes its synthesis and starts from its fill
-# stage, with the layout's chains.
+# The layout build runs in the copy's build folder, with every pin where release 1.4's abstract has it, and its
+# synthesis aims at 95% of the period. The spare build takes its synthesis and starts from its fill stage, with the
+# layout's chains.
 GRADE_LAYOUT := $(GRADE_DIR)/build
 GRADE_BUILD := $(GRADE_DIR)/spares
-GRADE_LAYOUT_MAKE = $(MAKE) -C $(GRADE_SRC) BUILD=../build THREADS=$(THREADS)
+GRADE_PIN_ABSTRACT := views-1.4/fretwork.lef
+GRADE_SYNTH_AIM := 0.95
+GRADE_SETTINGS = PIN_ABSTRACT=$(abspath $(GRADE_PIN_ABSTRACT)) SYNTH_AIM=$(GRADE_SYNTH_AIM) THREADS=$(THREADS)
+GRADE_LAYOUT_MAKE = $(MAKE) -C $(GRADE_SRC) BUILD=../build $(GRADE_SETTINGS)
 GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) BUILD=../spares SYNTH_DIR=../build/synth \
-  SPARE_START=$(abspath $(GRADE_LAYOUT)/flow) THREADS=$(THREADS)
+  SPARE_START=$(abspath $(GRADE_LAYOUT)/flow) $(GRADE_SETTINGS)
 GRADE_CHECKS := $(SPARE_CHECKS) channel-count
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_VIEWS := views-2.0
@@ -66,7 +70,8 @@ grade-views-commit: grade
 	cp $(GRADE_BUILD)/views/spare_map.tsv $(GRADE_VIEWS)/
 
 # The drop-in check of the sign-off compares the grade's final layout with release 1.4's, so that is built too.
-signoff-grade: grade-views grade-checks metal signoff/feed_points.toml
+signoff-grade: grade-views grade-checks grade-synth-goals test-grade-synth-goals grade-straps test-grade-straps metal \
+  signoff/feed_points.toml
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_135
 
 # RELEASE 1.4 AT THE GRADE'S CLOCK
@@ -121,3 +126,39 @@ test-grade-synth-goals: grade-synth scripts/synth_goals.py
 	! cmp -s $(GRADE_LAYOUT)/synth/cell_counts.txt $(GRADE_DIR)/synth_goals/cell_counts.txt
 	$(SYNTH_GOALS) --counts $(GRADE_DIR)/synth_goals/cell_counts.txt > $(GRADE_DIR)/synth_goals/goals.txt; test $$? -eq 1
 	grep "^synthesis area: .*: FAIL$$" $(GRADE_DIR)/synth_goals/goals.txt
+
+# PATH CLASSES OF RELEASE 2.0
+# The grade's own routed layout under its constraints, with the worst slack of each class of release 1.4's misses.
+RETIME_GRADE := $(GRADE_DIR)/retime-2.0
+.PHONY: grade-retime
+grade-retime: grade flow/retime.tcl
+	mkdir -p $(RETIME_GRADE)
+	RETIME_FLOW=$(GRADE_BUILD)/flow RETIME_CHECKPOINT=17_spares.odb RETIME_SDC=$(GRADE_SRC)/constraints \
+	  RETIME_OUT=$(RETIME_GRADE) $(ROUTER) flow/retime.tcl > $(RETIME_GRADE)/retime.log 2>&1 \
+	  || { tail -30 $(RETIME_GRADE)/retime.log; exit 1; }
+	grep "^retime:" $(RETIME_GRADE)/retime.log
+
+# SUPPLY STRAPS
+# The chip's TopMetal2 straps land on the block's TopMetal1 straps, so the grade keeps release 1.4's TopMetal1 and
+# TopVia1 shapes exactly, while every other layer is its own. A copy with one TopMetal1 shape moved by 0.2 um must
+# fail.
+STRAP_DIR := $(GRADE_DIR)/straps
+PYTHON_EXE ?= python3
+STRAP_OWN_LAYERS := Activ GatPoly Cont pSD DigiBnd SRAM NWell TEXT Recog prBoundary Metal1 Via1 Metal2 Via2 Metal3 \
+  Via3 Metal4 Via4 Metal5 TopMetal1.filler
+STRAP_COMPARE = $(PYTHON_EXE) scripts/gds_compare.py --threads $(THREADS) $(METAL_BUILD)/flow/final_fill.gds
+.PHONY: grade-straps test-grade-straps
+grade-straps: grade scripts/gds_compare.py
+	mkdir -p $(STRAP_DIR)
+	$(STRAP_COMPARE) $(GRADE_BUILD)/flow/final_fill.gds --changed $(STRAP_OWN_LAYERS) \
+	  --report $(STRAP_DIR)/straps.txt > $(STRAP_DIR)/straps.log 2>&1 || { cat $(STRAP_DIR)/straps.log; exit 1; }
+	grep -E "^(metal +(TopMetal1|TopVia1)|RESULT)" $(STRAP_DIR)/straps.txt
+
+test-grade-straps: grade scripts/gds_compare.py scripts/gds_shift.py
+	mkdir -p $(STRAP_DIR)/moved
+	$(PYTHON_EXE) scripts/gds_shift.py $(GRADE_BUILD)/flow/final_fill.gds $(STRAP_DIR)/moved/final_fill.gds \
+	  --layer TopMetal1.drawing --dx 0.2 > $(STRAP_DIR)/moved/shift.log 2>&1 || { cat $(STRAP_DIR)/moved/shift.log; exit 1; }
+	$(STRAP_COMPARE) $(STRAP_DIR)/moved/final_fill.gds --changed $(STRAP_OWN_LAYERS) > $(STRAP_DIR)/moved/straps.log 2>&1; \
+	  test $$? -eq 1
+	grep "^FAIL metal layer TopMetal1.drawing [0-9/]* differs" $(STRAP_DIR)/moved/straps.log
+	rm $(STRAP_DIR)/moved/final_fill.gds

@@ -6,13 +6,13 @@
  }
 -/sg13g2_sdfrbpq_1 spare_g32_sdfrbpq_1 /,/;/s/\.SCD([^)]*)/.SCD(net11406)/
 -/sg13g2_sdfrbpq_1 \\u_apb_regs\/ring_tune_q\[5\]\$_DFF_P_ /,/;/s/\.SCD(net11406)/.SCD(spare_chain_link)/
-+/sg13g2_sdfrbpq_1 spare_g32_sdfrbpq_1 /,/;/s/\.SCD([^)]*)/.SCD(net11871)/
-+/sg13g2_sdfrbpq_1 \\u_apb_regs\/ring_tune_q\[9\]\$_DFF_P_ /,/;/s/\.SCD(net11871)/.SCD(spare_chain_link)/
++/sg13g2_sdfrbpq_1 spare_g32_sdfrbpq_1 /,/;/s/\.SCD([^)]*)/.SCD(net10881)/
++/sg13g2_sdfrbpq_1 \\u_apb_regs\/tip_tune_q\[19\]\$_DFF_P_ /,/;/s/\.SCD(net10881)/.SCD(spare_chain_link)/
 --- a/tests/cases/power_tied_clock.sed
 +++ b/tests/cases/power_tied_clock.sed
 @@ -1 +1 @@
 -/sg13g2_sdfrbpq_1 \\gen_image\[0\]\.u_ring\/block_last\[1\]\$_DFF_PP0_ /,/;/s/\.CLK([^)]*)/.CLK(net7436)/
-+/sg13g2_sdfrbpq_1 \\gen_image\[0\]\.u_ring\/block_last\[1\]\$_DFF_PP0_ /,/;/s/\.CLK([^)]*)/.CLK(net7711)/
++/sg13g2_sdfrbpq_1 \\gen_image\[0\]\.u_ring\/block_last\[1\]\$_DFF_PP0_ /,/;/s/\.CLK([^)]*)/.CLK(net7667)/
 --- a/tools/power.mk
 +++ b/tools/power.mk
 @@ -99,7 +99,7 @@
@@ -20,7 +20,7 @@
  CLOCK_TRACE_CASES := $(POWER_DIR)/tied_clock/rejected $(POWER_DIR)/spare_clock/rejected
  $(POWER_DIR)/tied_clock/rejected: TRACE_FAIL := block_last[1]$$_DFF_PP0_ is no spare cell, but its clock pin is tied \
 -  by net net7436
-+  by net net7711
++  by net net7667
  $(POWER_DIR)/spare_clock/rejected: TRACE_FAIL := spare_g00_sdfrbpq_1 is a spare that the wiring table does not use, \
    but its clock comes from clk
  
