@@ -376,21 +376,22 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-# make signoff signs off the newest release, 1.4, and builds what it starts from. make signoff-all runs every
-# release's sign-off on one build: release 1.1 first, then 1.2, 1.3 and 1.4 side by side, once their layouts are
-# built, since their views, checks and reports then lie in separate folders. ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS
-# and METAL_SIGNOFF_FLAGS set the runs of 1.2, 1.3 and 1.4 apart.
+# make signoff signs off the newest release, 2.0, and builds what it starts from and what its drop-in check compares
+# with. make signoff-all runs every release's sign-off on one build: release 1.1 first, then 1.2, 1.3, 1.4 and 2.0
+# side by side, once their layouts are built, since their views, checks and reports then lie in separate folders.
+# ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS set the runs apart.
 .PHONY: signoff signoff-all signoff-base
-signoff: signoff-metal
+signoff: signoff-grade
 
-SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_SIDE_JOBS ?= 4
 signoff-all:
 	$(MAKE) signoff-base
-	$(MAKE) metal
+	$(MAKE) metal grade
 	$(MAKE) signoff-eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & eco=$$!; \
 	  $(MAKE) signoff-spares SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & spares=$$!; \
-	  $(MAKE) signoff-metal SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); metal=$$?; \
-	  wait $$eco && wait $$spares && test $$metal -eq 0
+	  $(MAKE) signoff-metal SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & metal=$$!; \
+	  $(MAKE) signoff-grade SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); grade=$$?; \
+	  wait $$eco && wait $$spares && wait $$metal && test $$grade -eq 0
 
 signoff-base: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork

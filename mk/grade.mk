@@ -70,8 +70,7 @@ grade-views-commit: grade
 	cp $(GRADE_BUILD)/views/spare_map.tsv $(GRADE_VIEWS)/
 
 # The drop-in check of the sign-off compares the grade's final layout with release 1.4's, so that is built too.
-signoff-grade: grade-views grade-checks grade-synth-goals test-grade-synth-goals grade-straps test-grade-straps metal \
-  signoff/feed_points.toml
+signoff-grade: grade-views grade-checks grade-synth-goals test-grade-synth-goals metal signoff/feed_points.toml
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_135
 
 # RELEASE 1.4 AT THE GRADE'S CLOCK
@@ -137,28 +136,3 @@ grade-retime: grade flow/retime.tcl
 	  RETIME_OUT=$(RETIME_GRADE) $(ROUTER) flow/retime.tcl > $(RETIME_GRADE)/retime.log 2>&1 \
 	  || { tail -30 $(RETIME_GRADE)/retime.log; exit 1; }
 	grep "^retime:" $(RETIME_GRADE)/retime.log
-
-# SUPPLY STRAPS
-# The chip's TopMetal2 straps land on the block's TopMetal1 straps, so the grade keeps release 1.4's TopMetal1 and
-# TopVia1 shapes exactly, while every other layer is its own. A copy with one TopMetal1 shape moved by 0.2 um must
-# fail.
-STRAP_DIR := $(GRADE_DIR)/straps
-PYTHON_EXE ?= python3
-STRAP_OWN_LAYERS := Activ GatPoly Cont pSD DigiBnd SRAM NWell TEXT Recog prBoundary Metal1 Via1 Metal2 Via2 Metal3 \
-  Via3 Metal4 Via4 Metal5 TopMetal1.filler
-STRAP_COMPARE = $(PYTHON_EXE) scripts/gds_compare.py --threads $(THREADS) $(METAL_BUILD)/flow/final_fill.gds
-.PHONY: grade-straps test-grade-straps
-grade-straps: grade scripts/gds_compare.py
-	mkdir -p $(STRAP_DIR)
-	$(STRAP_COMPARE) $(GRADE_BUILD)/flow/final_fill.gds --changed $(STRAP_OWN_LAYERS) \
-	  --report $(STRAP_DIR)/straps.txt > $(STRAP_DIR)/straps.log 2>&1 || { cat $(STRAP_DIR)/straps.log; exit 1; }
-	grep -E "^(metal +(TopMetal1|TopVia1)|RESULT)" $(STRAP_DIR)/straps.txt
-
-test-grade-straps: grade scripts/gds_compare.py scripts/gds_shift.py
-	mkdir -p $(STRAP_DIR)/moved
-	$(PYTHON_EXE) scripts/gds_shift.py $(GRADE_BUILD)/flow/final_fill.gds $(STRAP_DIR)/moved/final_fill.gds \
-	  --layer TopMetal1.drawing --dx 0.2 > $(STRAP_DIR)/moved/shift.log 2>&1 || { cat $(STRAP_DIR)/moved/shift.log; exit 1; }
-	$(STRAP_COMPARE) $(STRAP_DIR)/moved/final_fill.gds --changed $(STRAP_OWN_LAYERS) > $(STRAP_DIR)/moved/straps.log 2>&1; \
-	  test $$? -eq 1
-	grep "^FAIL metal layer TopMetal1.drawing [0-9/]* differs" $(STRAP_DIR)/moved/straps.log
-	rm $(STRAP_DIR)/moved/final_fill.gds

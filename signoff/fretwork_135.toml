@@ -111,7 +111,9 @@ extra_rules = false
 [frozen]
 start = "build/metal/build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out again at 135 MHz and must fit where release 1.4 fits, with the same pins"
+# The chip's TopMetal2 straps land on the block's TopMetal1 straps, so those and their vias stay where they are.
+layers = ["TopVia1", "TopMetal1"]
+reason = "release 2.0 is laid out again at 135 MHz and must fit where release 1.4 fits, with the same pins and straps"
 
 # TARGETS OF RELEASE 2.0
 # Set from the trial at 7.407 ns, before the layout with the grade's own flow settings: 38,769 standard cells at

@@ -178,7 +178,23 @@
  	mkdir -p $(FLOW_DIR)/reports
  	cp $< $@
  $(FLOW_DIR)/spare_start.def: $(SPARE_START)/final.def
-@@ -33,7 +32,8 @@
+@@ -14,11 +13,13 @@
+ 	mkdir -p $(@D)
+ 	cp $< $@
+ 
+-# Group centres from the start layout's registers, and each spare's sites near its centre.
++# Group centres from the start layout's registers, and each spare's sites near its centre. Release 2.0's clustering
++# from the 8 by 6 start left the capture flops of tip slice T0 277 um from their group, which with the group's spread
++# passes the 300 um bound, so it starts from six grids of 48 groups and keeps the one with the nearest farthest flop.
+ $(FLOW_DIR)/spare_plan.tcl: $(FLOW_DIR)/spare_start.def scripts/spare_plan.py
+ 	mkdir -p $(FLOW_DIR)/reports
+ 	python3 scripts/spare_plan.py --def $< --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+-	  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --output $@ \
++	  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --grid 8x6,6x8,12x4,4x12,16x3,3x16 --output $@ \
+ 	  > $(FLOW_DIR)/reports/spare_plan.txt || { cat $(FLOW_DIR)/reports/spare_plan.txt; exit 1; }
+ 	cat $(FLOW_DIR)/reports/spare_plan.txt
+ 
+@@ -33,7 +34,8 @@
  	echo "17_spares_route $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/reports/run_times.txt
  	grep -h "^spares:" $(FLOW_DIR)/17_spares_route.log
  $(FLOW_DIR)/spares_spliced.def: $(FLOW_DIR)/spares_routed.def scripts/spare_route.py
@@ -188,6 +204,15 @@
  $(FLOW_DIR)/17_spares_load.odb: $(FLOW_DIR)/spares_spliced.def
  $(FLOW_DIR)/17_spares.odb: $(FLOW_DIR)/17_spares_load.odb $(FLOW_DIR)/spare_dont_touch.tcl \
    $(FLOW_DIR)/spare_start.def $(CHAIN_REPORT) scripts/spare_route.py flow/stage_report.tcl
+@@ -51,7 +53,7 @@
+ 	  $(FLOW_DIR)/final.def > $(@D)/final.def
+ 	! cmp -s $(FLOW_DIR)/final.def $(@D)/final.def
+ 	python3 scripts/spare_route.py compare --start $(FLOW_DIR)/spare_start.def --layout $(@D)/final.def \
+-	  > $(@D)/compare.txt; test $$? -eq 1
++	  --release $(FLOW_DIR)/spares_released.txt > $(@D)/compare.txt; test $$? -eq 1
+ 	grep "^FAIL: 1 held nets changed" $(@D)/compare.txt
+ 	rm $(@D)/final.def
+ 	touch $@
 --- a/scripts/spare_route.py
 +++ b/scripts/spare_route.py
 @@ -52,14 +52,18 @@
@@ -238,3 +263,57 @@
      args = parser.parse_args()
      {"splice": splice, "compare": compare}[args.command](args)
  
+--- a/scripts/spare_plan.py
++++ b/scripts/spare_plan.py
+@@ -438,7 +438,9 @@
+     parser.add_argument("--tech-lef", required=True)
+     parser.add_argument("--cell-lef", required=True)
+     parser.add_argument("--groups", type=int, default=48)
+-    parser.add_argument("--grid", default="8x6", help="start grid of the clustering, columns by lines")
++    parser.add_argument("--grid", default="8x6",
++                        help="start grid of the clustering, columns by lines; of several, split by commas, the start "
++                             "whose clustering leaves the smallest largest distance to a flop is kept")
+     parser.add_argument("--output", required=True)
+     args = parser.parse_args()
+ 
+@@ -446,9 +448,10 @@
+     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+     sizes, pins = cells(args.cell_lef, units)
+     rows, flops = layout(text, sizes)
+-    grid = tuple(int(value) for value in args.grid.split("x"))
+-    if grid[0] * grid[1] != args.groups:
+-        fail(f"a {args.grid} grid does not start {args.groups} groups")
++    grids = [tuple(int(value) for value in entry.split("x")) for entry in args.grid.split(",")]
++    for grid in grids:
++        if grid[0] * grid[1] != args.groups:
++            fail(f"a {grid[0]}x{grid[1]} grid does not start {args.groups} groups")
+     columns = re.search(r"TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER Metal2 ;", text)
+     branches = re.search(r"TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER Metal3 ;", text)
+     if not columns or not branches:
+@@ -459,13 +462,19 @@
+     boxes = row_boxes(text, rows)
+     places = numpy.array([(x, y) for _, x, y in flops])
+     weights = numpy.array([2.0 if unit.startswith(HEAVY_UNITS) else 1.0 for unit, _, _ in flops])
+-    centres, iterations = cluster(places, weights, boxes, args.groups, grid)
+-    moved = 0
+-    for group in range(args.groups):
+-        on_rows = onto_rows(centres[group], boxes)
+-        moved += bool((on_rows != centres[group]).any())
+-        centres[group] = numpy.round(on_rows)
+-    distance = nearest(places, centres)
++    best = None
++    for grid in grids:
++        centres, iterations = cluster(places, weights, boxes, args.groups, grid)
++        moved = 0
++        for group in range(args.groups):
++            on_rows = onto_rows(centres[group], boxes)
++            moved += bool((on_rows != centres[group]).any())
++            centres[group] = numpy.round(on_rows)
++        distance = nearest(places, centres)
++        print(f"plan: a {grid[0]} by {grid[1]} start leaves {distance.max() / units:.1f} um to the farthest flop")
++        if best is None or distance.max() < best[4].max():
++            best = (grid, centres, iterations, moved, distance)
++    grid, centres, iterations, moved, distance = best
+ 
+     # Sites
+     shapes = held_shapes(text, args.tech_lef, units)
