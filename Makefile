@@ -342,9 +342,9 @@ signoff-early: $(FLOW_DIR)/ci/checked
 # The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
 # global placement with its checks and the equivalence proof, the floorplan and scan targets, the crossing bounds'
 # bad input and the early constraint check, then the function checks of the second patched copy, release 1.4,
-# which holds the patches of release 1.2 as well.
+# which holds the patches of release 1.2 as well, and of the third, release 2.0, with its own run list.
 ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early \
-  metal-function
+  metal-function grade-function
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.

@@ -41,7 +41,8 @@ report_failing_paths -scene slow -format tsv -max_count 5000 -file $out/failing_
 
 # CLASSES OF PATHS
 # The worst setup slack at the slow corner and hold slack at the fast corner into the endpoints of each class that
-# bound release 1.4 at the grade's clock, and into the SRAM inputs, whose hold the SRAM clock lead sets.
+# bound release 1.4 at the grade's clock, and into the SRAM inputs, whose setup the SRAM clock lead costs and whose
+# hold it helps.
 proc class_slack {pins side scene} {
   set worst ""
   foreach pin $pins {
@@ -64,4 +65,5 @@ dict for {name pattern} $classes {
   puts [format "retime: class %s, %d ends, setup %s" $name [llength $pins] [class_slack $pins max slow]]
 }
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
-puts [format "retime: class SRAM inputs, %d pins, hold %s" [llength $sram_inputs] [class_slack $sram_inputs min fast]]
+puts [format "retime: class SRAM inputs, %d pins, setup %s, hold %s" [llength $sram_inputs] \
+  [class_slack $sram_inputs max slow] [class_slack $sram_inputs min fast]]

@@ -39,3 +39,10 @@
  _02884_
  _04450_
  gen_lane\[5\].u_lane\/g_field\[3\].field_q\[8\]
+--- a/tests/cases/setup_enlarged.sed
++++ b/tests/cases/setup_enlarged.sed
+@@ -1,3 +1,3 @@
+ /^    pin("fe_valid") {$/,/^    pin(/{
+-  /timing_type : setup_rising;/,/^      }$/s/\([",]\)0\./\15./g
++  /timing_type : setup_rising;/,/^      }$/s/\([",]\)-\{0,1\}0\./\15./g
+ }
