@@ -91,10 +91,11 @@ names = ["paddr[0]", "paddr[1]"]
 reason = "APB accesses are whole words, so the byte offset is ignored"
 
 # POWER
-# The workload's window starts after configuration and ends after the last report.
+# The workload's window starts after configuration and ends after the last report. The grade's runs carry
+# +period_ns=7.407, so the workload goes by that name.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=7.407"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
