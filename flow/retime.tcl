@@ -59,11 +59,13 @@ set classes [dict create \
   "FSK cross sum" {u_fsk/cross_sum\[} \
   "reference phase" {u_ref_gen/(tip|ring)_phase_q\[} \
   "lane multiplier" {u_lane/product_q\[} \
-  "lane accumulators" {u_lane/g_accumulator}]
+  "lane accumulators" {u_lane/g_accumulator} \
+  "lane rounding" {u_lane/g_field}]
 dict for {name pattern} $classes {
   set pins [lmap pin $register_d { expr {[regexp $pattern [string map {\\ ""} [get_full_name $pin]]] ? $pin : [continue]} }]
   puts [format "retime: class %s, %d ends, setup %s" $name [llength $pins] [class_slack $pins max slow]]
 }
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] \
+  -filter "direction == input && name !~ *_CLK"]
 puts [format "retime: class SRAM inputs, %d pins, setup %s, hold %s" [llength $sram_inputs] \
   [class_slack $sram_inputs max slow] [class_slack $sram_inputs min fast]]
