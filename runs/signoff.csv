@@ -21,6 +21,28 @@ fretwork,setup_slack_ns,0.984492
 fretwork,synth_cells,37479
 fretwork,timed_endpoints,44602
 fretwork,wire_length_um,2.80368e+06
+fretwork-135,bench_cycles,19295
+fretwork-135,bench_idle_from_ns,1243
+fretwork-135,bench_idle_to_ns,149403
+fretwork-135,bench_power_from_ns,875
+fretwork-135,bench_power_to_ns,142936
+fretwork-135,bench_quarter_from_ns,875
+fretwork-135,bench_quarter_to_ns,254115
+fretwork-135,bench_samples_per_kcycle,3000
+fretwork-135,bench_solver_latency_cycles,686
+fretwork-135,cell_area_um2,794255
+fretwork-135,core_area_um2,2.85335e+06
+fretwork-135,die_area_um2,3.06602e+06
+fretwork-135,excepted_endpoints,12610
+fretwork-135,exceptions,17
+fretwork-135,hold_slack_ns,0.093718
+fretwork-135,max_delays_ns,7.407
+fretwork-135,period_ns,7.407
+fretwork-135,power_mw,31.5463
+fretwork-135,setup_slack_ns,0.094056
+fretwork-135,synth_cells,38931
+fretwork-135,timed_endpoints,44614
+fretwork-135,wire_length_um,2.84408e+06
 fretwork-eco,bench_cycles,19277
 fretwork-eco,bench_idle_from_ns,1311
 fretwork-eco,bench_idle_to_ns,175231
