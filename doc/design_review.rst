@@ -17,6 +17,11 @@ E-1 to E-5, and all were fixed before the ECO's sign-off. The plan of release 1.
 changed the plan. The plan of release 1.4 (specification, *Metal-only fix of release 1.4*) was
 reviewed before the stage first ran under make, with release 1.3's layout and a trial of the wiring
 table on a scratch copy of its database at hand. Its findings are M-1 to M-8, four of them serious.
+The plan of release 2.0 (specification, *Speed grade of release 2.0*) was reviewed by reading alone,
+with release 1.4's layout timed at the grade's clock, the trial and the grade's layout of that time
+and a partial sign-off of it at hand. The trial had run to a routed layout, since the flow takes
+minutes, and the grade's flow settings had been tried on three layouts. Its findings are G-1 to
+G-12, three of them serious, and each changed the plan or the flow before the grade's sign-off.
 
 Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
 
@@ -321,3 +326,77 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - A missing dont_touch net stops the stage, and the comparison derives the list from the wiring
        table and the start DEF.
      - held-wire comparison and its bad input
+   * - G-1
+     - The plan said that the SRAM clock lead costs the SRAM inputs' hold. The lead helps their hold
+       (+0.190 ns at the slow corner, about -0.36 without it) and costs their setup, which the plan did
+       not list. The timing budgets of release 1.1 say the same wrong thing.
+     - serious
+     - The plan states the lead's window: the read capture below, the SRAM inputs' setup above, and
+       their hold, which the lead helps. SRAM-input setup is a class of the table and of the
+       retiming script.
+     - ``make grade-retime``, sign-off slack check
+   * - G-2
+     - The cost of each fix was incomplete, and full-load power was deferred although it had been
+       measured (22.44 mW against 19.43 mW).
+     - serious
+     - A cost table by step with cells, area and full-load power.
+     - power targets of release 2.0
+   * - G-3
+     - The strap comparison and the synthesis goals were named as checks but ran in no sign-off target,
+       and the grade was in neither ``make signoff`` nor ``signoff-all``.
+     - serious
+     - The frozen section holds TopVia1 and TopMetal1, the synthesis goals and their bad input are
+       prerequisites of ``signoff-grade``, ``make signoff`` signs off 2.0 and ``signoff-all`` runs it.
+     - sign-off frozen check (6 of 6), ``test-grade-synth-goals``
+   * - G-4
+     - The class table held only register-to-register setup and SRAM-input hold. Ports, hold at the
+       fast corner, shift mode, reset recovery and SRAM-input setup were missing.
+     - minor
+     - The plan gives those classes from the sign-off of the released layout.
+     - sign-off slack check
+   * - G-5
+     - The constraint change was right, but its reason was given as one clock period, which does not
+       hold in shift mode.
+     - note
+     - The plan cites the locked limit on the longest bound and says what the reset bound does in
+       shift mode.
+     - sign-off constraint checks
+   * - G-6
+     - A 0.2 ns margin for every path is a blunt fix for one kind of net.
+     - minor
+     - Kept, with its measured cost. The synthesis aim and the pins from release 1.4 took most of the
+       slice paths' slack since, and the margin's share is in the cost table.
+     - flow stage reports
+   * - G-7
+     - The ring repair ignored rings that were left, parsed the router's messages outside tools/, and
+       does not repair a rerouted net again.
+     - minor
+     - A ring that is left stops the stage, and the repair lives in tools/. The rerouted nets are timed
+       at the stage's end and at the sign-off.
+     - stage reports (``wiring_faults 0``)
+   * - G-8
+     - The patched spare stage's comment still named release 1.2's folder.
+     - note
+     - Comment fixed.
+     - --
+   * - G-9
+     - The goals' headroom had no stated rule, and the spare row could be read as 1,248 cells.
+     - note
+     - About 1% over the trial, stated; the row gives 768 spares and 240 ties.
+     - --
+   * - G-10
+     - No RTL change was justified by the rule, but the plan's wording for a later change was looser
+       than the owner's rule.
+     - note
+     - A later change needs a patch of its own that names the path report.
+     - --
+   * - G-11
+     - The trial and the retiming of release 1.4 had no run record.
+     - minor
+     - Run record ``runs/grade-2.0.rst``.
+     - --
+   * - G-12
+     - The bench applies 7.408 ns, its time step's nearest value.
+     - note
+     - Stated once in the plan.
+     - --

@@ -39,6 +39,12 @@ Fretwork-ASD*) by wiring spare cells of release 1.3 in the metal layers (see *Me
 1.4*). Software tells the releases apart by ``ID.REVISION``, which reads 1 from release 1.4 on and 0
 before. Its pins, outline, placement, base layers and clock tree are those of release 1.3.
 
+Release 2.0 is a 135 MHz speed grade of release 1.4 with the same function and registers, laid out
+anew in the same die and with the same pins and supply straps (see *Speed grade of release 2.0*).
+It reads ``ID.REVISION`` 1, as release 1.4 does. ``make grade grade-views`` builds it in
+``build/grade/build/flow`` (the layout) and ``build/grade/spares/flow`` (with spares and fill), and
+its views in ``build/grade/spares/views``. Its text views are in ``views-2.0/``.
+
 Views
 -----
 
@@ -426,3 +432,37 @@ the chip judges them over the whole die. The sign-off's extraction, and so the S
 the timing models, does not see the fill. Extracted with the metal fill as grounded shapes, which
 overstates its effect, the worst setup slack falls from +1.002 to +0.872 ns at the slow corner and
 hold stays met (+0.085 ns at the fast corner).
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 takes release 1.4's place in the chip at a core clock of up to 135 MHz (7.407 ns at the
+slow corner). It is laid out anew, so its cells, wires, clock tree, spares and fill are its own, and
+every mask but TopVia1, TopMetal1, TopVia2 and TopMetal2 differs from release 1.4's.
+
+What stays:
+
+- the die of 2,229.12 by 1,375.44 um and the abstract's outline;
+- every signal pin on the same layer, with the same rectangle and in the same order: the grade's pin
+  stage places each pin from release 1.4's abstract, and the sign-off's frozen check holds ports,
+  pins, pin order and outline to release 1.4's final DEF. The two abstracts (``views-1.4`` and
+  ``views-2.0``) have the same 237 pins in the same order, with the same port layers and rectangles,
+  the supply pins included. Only the pins' antenna figures differ, since the wiring behind each pin
+  is new, so the chip's antenna check must read release 2.0's abstract;
+- the supply ring and straps, with TopMetal1 and TopVia1 unchanged (the same frozen check), so the
+  chip's TopMetal2 straps and feed points stay where they are;
+- the function, the registers, the reset values, the scan chains' number and ports, and the APB and
+  stream protocols.
+
+What changes:
+
+- the timing models and constraints (``views-2.0/``): the core clock at 7.407 ns, and the four
+  crossing bounds and the two reset bounds at 7.407 ns. The port budgets stay those of release 1.4
+  in ns, so the chip's side of ``fe_*`` and ``rep_*`` keeps the same outside times against a shorter
+  period;
+- power at 135 MHz: 22.58 mW at full load against 19.43 mW (+16.2%) and 1.04 mW with the pen absent,
+  in our own figures at the slow corner. The sign-off's engine gives 31.55 mW for the workload
+  (27.11 mW in release 1.4), and the static drop is 0.081% (0.88 mV);
+- the GDS, the netlists and the SPEF, which ``make grade-views`` builds, and the spare map
+  (``views-2.0/spare_map.tsv``), whose groups stand at other places than release 1.4's;
+- the scan chains' order, which follows the grade's placement (the chain report in the build).

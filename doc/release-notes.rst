@@ -1,6 +1,48 @@
 Fretwork-ASD release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a 135 MHz speed grade of release 1.4: the same function, registers and pins, laid
+out anew from release 1.4's RTL with the core clock at 7.407 ns at the slow corner, in the same die.
+A chip takes it in release 1.4's place without a change to its floorplan, TopMetal2 straps or feed
+points. Release 1.4 stays the 115 MHz block and stays signed off.
+
+- No RTL change. The synthesis aims at 95% of the period, the repairs keep 0.2 ns of setup in hand
+  and every pin is placed from release 1.4's abstract. The slices' fold and rotation paths bind.
+- Its own spares (48 groups of 16 and 240 ties, as in release 1.3) and fill, by the corrected fill
+  script. The spare planner starts its clustering from six grids and keeps the nearest farthest
+  flop, and the tie route may move a held net that blocks it.
+- Rings of wire that the router leaves on a net are routed again, and a ring that is left stops the
+  stage.
+
+Release 2.0 is signed off: in the clean-checkout build of commit f01d52a (run ``closure-2.0``),
+``make signoff-all`` passed releases 1.1 to 1.4 against their records, and release 2.0, with the
+configuration of commit a6c5c69, recorded its figures with SIGNOFF PASS (31 passed). The release run
+``release-2.0`` then ended in SIGNOFF PASS (32 passed, record 24 of 24). The frozen check held ports,
+pins, pin order, outline, TopVia1 and TopMetal1 to release 1.4's final DEF. The kit's extra DRC rules
+found no marker on its GDS (``drc_extra-2.0``), and the sign-off's density run failed only TopMetal2's
+minimum (``density-2.0``).
+
+====================================  ==================  ===============================
+figure                                goal or limit       release 2.0
+====================================  ==================  ===============================
+core clock, slow corner, with OCV     7.407 ns            setup slack +0.094 ns
+hold slack, fast and slow corners     >= 0                +0.094, +0.264 ns
+setup slack with fill (flow)          >= 0                +0.092 ns
+standard cells at synthesis           <= 39,200           38,931
+standard-cell area at synthesis       <= 623,000 um2      618,177 um2
+utilization with spares               <= 60.0%            59.40%
+spares                                768 and 240 ties    768 and 240 ties in 48 groups
+flop to nearest spare group's cells   <= 300 um           261.4 um (Manhattan)
+full load, pen absent, quarter rate   --, 15%, 40%        22.58 mW, 4.6%, 32.4%
+flops behind clock gates              >= 90%              98.8% (48 spare flops)
+static IR drop                        <= 3%               0.081%
+pins and straps against 1.4           unchanged           unchanged (frozen check)
+mutants, first and control draw       85%, 70%            28 of 30, 20 of 20
+====================================  ==================  ===============================
+
 Release 1.4
 -----------
 

@@ -538,8 +538,8 @@ All at the slow corner, with 0.26 ns setup uncertainty and 5% derate.
 path                                        budget
 ==========================================  ===================================================
 SRAM read into the slice capture register   8.70 - 6.42 - 0.26 ns, plus the early SRAM clock
-SRAM inputs, hold                           0.85 ns (address) and 1.05 ns (data), covered by
-                                            delay cells, since the early clock adds to them
+SRAM inputs, hold                           0.85 ns (address) and 1.05 ns (data), less the
+                                            early clock, covered by delay cells
 sample broadcast to lanes                   one full cycle, registered at both ends
 reference broadcast to lanes                one cycle from the phase registers, through the
                                             tables, to each lane's reference register
@@ -838,14 +838,14 @@ needed (see timing below).
 
 Flop pins. Both flops take their clocks from leaf nets of the tree behind the RTL's own clock gates.
 
-=========================  =====================================  ===========================  ==============
-flop                       clock                                  reset                        scan pins
-=========================  =====================================  ===========================  ==============
-``spare_g46_sdfrbpq_1``    ``clknet_leaf_0__00398_`` (queue's     ``reset_tree_1_1_845_out``   tied low
+=========================  =====================================  ============================  ==============
+flop                       clock                                  reset                         scan pins
+=========================  =====================================  ============================  ==============
+``spare_g46_sdfrbpq_1``    ``clknet_leaf_0__00398_`` (queue's     ``reset_tree_1_1_845_out``    tied low
                            gated clock, 4 sinks before)           (core reset, 4 loads before)
-``spare_g32_sdfrbpq_1``    ``clknet_leaf_0__00389_`` (snapshot's  ``spare_g32_inv_1`` output   tied low
+``spare_g32_sdfrbpq_1``    ``clknet_leaf_0__00389_`` (snapshot's  ``spare_g32_inv_1`` output    tied low
                            gated clock, 7 sinks before)           (held high)
-=========================  =====================================  ===========================  ==============
+=========================  =====================================  ============================  ==============
 
 Neither leaf goes past the library's fanout of 8. The scan pins stay tied, so both flops stay out of
 the chains. Stitching them would change two chains' lengths and order, the shift paths that the hold
@@ -909,3 +909,192 @@ DEF, where there is no fill, so a GDS comparison of the project's own takes each
 filled GDS of release 1.3.1 and of 1.4. It fails on any difference outside the fix's masks (Metal1
 to Metal4 and Via1 to Via3, drawn and fill), Activ, Metal5 and TopMetal1 fill included. The spare
 check lists the used spares against the wiring table and holds every other spare as in release 1.3.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 is a faster speed grade of the block: release 1.4's function, bit for bit, laid out again
+from its RTL with the core clock at 135 MHz (7.407 ns) at the slow corner with OCV, in the same die
+and with the same pins, so that a chip takes it in release 1.4's place without a change to its
+floorplan, its TopMetal2 straps or its feed points. Every other target stays as it is: 260 ps of
+setup and 50 ps of hold uncertainty, the APB clock at 50 MHz, scan shift at 25 MHz, hold at every
+corner, the port budgets, signals on Metal1 to Metal5, the drop, the power ratios, the gated share
+and three samples per cycle. The grade has base layers of its own, so it carries its own spares and
+fill, as release 1.3 does. The 115 MHz block goes on as release 1.4, and releases 1.1 to 1.4 build
+and sign off from the same checkout as before.
+
+Sources. The grade's sources are a third patched copy of the project: the patches of release 1.2,
+then those of release 1.4, then the grade's own in ``eco/2.0``:
+
+- ``constraints.patch``: the core clock at 7.407 ns, and every bound of one core clock period (the
+  four crossing bounds and the two reset bounds) at 7.407 ns, which is also the locked limit on the
+  longest bound;
+- ``design.patch``: the core clock of the run list at 7.407 ns, and ``+period_ns=7.407`` on each of
+  the locked runs, so that the bench's core clock keeps the grade's ratio to the APB clock (the
+  bench's time step makes it 7.408 ns);
+- ``flow.patch``: the grade's flow settings (pins from release 1.4's abstract, the repairs' setup
+  margin, the ring repair after routing, the spare stage's start, its released nets and its
+  clustering starts);
+- ``checks.patch``: the bad inputs of the own checks that name a net or flop of the layout, or that
+  assume the 115 MHz clock, moved to the grade's.
+
+The synthesis of the grade aims at 95% of the period (``SYNTH_AIM``). There is no RTL patch: the
+grade's RTL is release 1.4's, and it was frozen for the grade at commit 290ce1c, which adds
+``eco/2.0``. A later change needs a patch of its own that names the path report which asks for it.
+
+In shift mode the same files apply with both clocks at 40 ns, so the bounds are no longer one clock
+period there. The reset bound then sets the slack of the reset tree through the test bypass (+1.3 ns
+at the sign-off).
+
+Paths that bind at 7.407 ns. Release 1.4's routed layout, timed with its own extraction under the
+grade's constraints (``make retime-1.4``), misses the period by 0.286 ns at the slow corner, with a
+total of -7.655 ns over 75 endpoints, and holds at every corner. The trial of the grade (run
+``trial-2.0``) is release 1.4's sources synthesized, placed and routed by the unchanged flow at
+7.407 ns. The last column is the released layout (``make grade-retime``, run ``closure-2.0``). Worst
+setup slack of each class at the slow corner, in ns:
+
+=====================  =======  ===========  ============  ============  ============
+class                  ends     release 1.4  trial,        trial,        release 2.0,
+                                at 7.407 ns  placed        routed        routed
+=====================  =======  ===========  ============  ============  ============
+slice rotation         348      -0.255       -0.099        +0.143        +0.204
+FSK cross sum          36       -0.286       met           +0.443        +0.593
+reference phase        64       -0.093       met           +0.639        +0.841
+SRAM read capture      384      +0.021       -0.063        +0.463        +0.419
+lane accumulators      1,536    +0.024       met           +0.730        +0.517
+lane multiplier        276      +0.262       met           +0.524        +0.811
+lane rounding          768      +0.472       met           --            +0.337
+SRAM inputs, setup     1,692    +1.135       --            --            +1.183
+SRAM inputs, hold      1,692    +0.089       --            --            +0.139
+(fast)
+=====================  =======  ===========  ============  ============  ============
+
+- Slice rotation: the read capture register, the fold into the first octant (two negations, a
+  compare and a swap) and the first two rotation steps share one cycle. In release 1.4 the paths
+  hold 34 to 39 gates, 5.0 to 5.8 ns of logic and 0.5 to 0.9 ns of wire.
+- FSK cross sum: the 18 x 7 product of a pass and the 36-bit sum in one cycle, 38 gates.
+- Reference phase: the tune word into the 32-bit phase accumulators, 41 to 45 gates.
+- Lane rounding: the active SHIFT word, one register that reaches the rounding of every lane's four
+  fields. The sign-off reads it 0.24 ns worse than the flow, on its long and wide net.
+- SRAM read capture: 6.42 ns of clock to output (6.74 ns with the derate) into the capture register
+  at the pins, paid for by the SRAM clock lead. At placement the clock is ideal, so the lead is not
+  yet there.
+- SRAM inputs: the SRAM clock leads the registers, so the write data, address and enables lose the
+  lead in setup and gain it in hold.
+
+The classes that do not bind keep their margins at the sign-off of the released layout: the outputs
+(+1.87 ns, although each port path loses the whole 1.288 ns, since the budgets are absolute), reset
+recovery (+3.3 ns), the shift mode's setup (+3.5 ns), and hold, whose worst end is a scan path at
+the fast corner (+0.094 ns, from a lane's field register into a slice's rotation register).
+
+Fixes and their cost. Each class was fixed where it is cheapest, and the RTL was the first candidate
+for the three classes with logic depth.
+
+- Synthesis at 7.407 ns. The synthesis maps every class for the tighter clock. In the trial the
+  slice paths fall to 25 to 27 gates and 4.9 to 5.0 ns of logic, the cross sum and the phase adders
+  leave the failing list, and placed timing is -0.099 ns (total -1.380 ns), inside the 5% of the
+  period (-0.37 ns) that asks for RTL work first.
+- RTL. We formed the slices' first rotation for both outcomes of the octant compare, so that the
+  compare would leave the path. The synthesis built the same netlist from it (38,775 cells and the
+  same area), because it builds sums, differences and compares from their algebra and shares their
+  carry networks as timing allows. The change was dropped. Moving the second rotation step into the
+  line-sum stage would break that stage, which keeps 0.48 ns at the sign-off, and a fourth pipeline
+  stage would move the hold register's load by one cycle against the solver's schedule.
+- Pins. The pins stand where release 1.4's abstract has them. The trial's own pin placement had put
+  them elsewhere, and with release 1.4's pins the slice paths of tip slice T1 came out 0.39 ns worse.
+- Synthesis aim. The slice paths came out of layout with less slack than the synthesis' estimate
+  gave them (+0.050 ns in the flow, -0.088 ns at the sign-off, with 0.13 ns to spare in the
+  estimate). At an aim of 95% of the period the flow reads +0.204 ns. An aim of 90% gave +0.219 ns
+  for eleven times the cells, so 95% is kept.
+- Repair margin. The repairs keep 0.2 ns in hand (0.05 ns in releases 1.1 to 1.4). In the trial the
+  sign-off read the worst slice path at +0.046 ns where the flow read +0.143 ns: the path starts at a
+  read capture flop that drives 0.18 pF to the FSK decoder and to its own fold with a 1 ns slew, and
+  the sign-off's extraction is heavier on such a long net. The fill, which neither extraction sees,
+  cost 0.13 ns with grounded fill in release 1.3.
+- SRAM clock lead. The lead stays at release 1.4's aim of 0.6 ns (0.665 ns in the layout). The read
+  path has 7.407 - 0.26 (uncertainty) - 0.35 (setup) - 6.74 = 0.06 ns for its wire before the lead,
+  and its wire and pin slew take about 0.26 ns, so it would miss by about 0.2 ns without the lead.
+  The lead costs the SRAM inputs' setup, which keeps 1.18 ns, and helps their hold, which the
+  SRAM's hold times of about 1 ns would otherwise need delay cells for. At the fast corner the branch
+  gives only 0.30 ns of lead, so hold is tighter there than at the slow corner.
+- Placement. The floorplan, the guides and the SRAM places are those of releases 1.1 to 1.4. No
+  path class needs another place.
+
+=========================  ==================  ==================  ==========
+step                       standard cells      area, um2           full load
+=========================  ==================  ==================  ==========
+release 1.4, synthesis     37,416              605,234
+release 1.4, layout        45,759              784,000             19.43 mW
+synthesis at 7.407 ns      +1,353              +11,563
+synthesis aim of 95%       +162                +1,380
+release 2.0, synthesis     38,931              618,177
+release 2.0, layout        47,521 (+1,762)     794,255 (+10,255)   22.58 mW
+=========================  ==================  ==================  ==========
+
+The layouts count the spares and ties, the repairs' buffers and the clock tree. Release 1.4's layout
+carries release 1.2's synthesis, so the two layout rows differ by more than the synthesis steps.
+Power is the project's own figure at the slow corner (``make power-targets``). Utilization goes
+from 59.04% to 59.40%.
+
+Full load rises by 16.2% with the clock, since the workload is the same per cycle (135/115 alone
+would give +17.4%). Pen-absent power is 4.6% and quarter-rate power 32.4% of full load, and 98.8%
+of the flops are behind clock gates.
+
+Rings of wire. Several times the router reached one cell pin twice, with a via at each end of the
+pin joined again above, which closes a ring of wire on the net: two tie nets in the trial's spare
+route, a signal net in the main route with the wider margin, and up to four tie nets later. The
+router's ``finish_route`` leaves such a ring and the same route repeats it. The grade's flow
+therefore takes each net with a ring after routing, removes its wire and routes it again with its
+vias kept inside the Metal1 pins, and stops if a ring is left. Keeping vias inside pins for every
+net instead left seven rings and a spare-route violation. A net routed again this way is timed at
+the stage's end and at the sign-off, but not repaired again.
+
+Drop-in. The grade uses the floorplan of releases 1.1 to 1.4 unchanged: the die of 2,229.12 by
+1,375.44 um, the core, the SRAM columns and channels, the corridors, the supply ring and straps. The
+pin stage reads release 1.4's abstract (``views-1.4/fretwork.lef``) and places every signal pin on
+its layer and rectangle there. The sign-off's frozen check holds the grade's final layout to release
+1.4's final DEF for ports, pins, pin order and outline, and for every TopVia1 and TopMetal1 shape,
+which are the supply straps and their vias.
+
+Spares and fill. As in release 1.3: 48 groups of 16 spare cells and five tie cells (1,008 cells),
+placed on the grade's routed layout by the same planner, with only the tie nets routed; then Activ
+and metal fill by the corrected fill script of release 1.3.1. The grade's spare stage starts from
+its own fill stage's checkpoint, which is the routed layout's last. Two changes came from the
+grade's layout:
+
+- The clustering from the 8 by 6 start left the capture flops of tip slice T0 277 um from their
+  group, which with the group's spread passes the spare check's bound of 300 um. The planner now
+  starts from six grids of 48 groups and keeps the one whose farthest flop is nearest (4 by 12,
+  225.5 um).
+- The tie route with every other wire held could not reach a tied pin under a held Metal2 wire, once
+  in each of three layouts. The grade is a new layout, so a held net that a violation names is
+  released with its wires, routed again beside the tie nets and spliced in with them. The spare
+  stage's comparison with the start allows those nets and no other.
+
+Goals. Set from the trial, about 1% over its figures, and committed with the sign-off configuration
+in commit 290ce1c. They are not moved to a figure.
+
+=======================================  ==================  ===================================
+figure                                   goal                from
+=======================================  ==================  ===================================
+standard cells at synthesis              at most 39,200      trial 38,769
+standard-cell area at synthesis          at most 623,000     trial 616,797 um2
+                                         um2
+utilization at the fixed outline, with   at most 60.0%       trial 59.25% (release 1.4 59.04%)
+spares (cells and macros over the core)
+spares                                   768 spare cells     release 1.3's plan
+                                         and 240 ties in
+                                         48 groups
+fill                                     every window        release 1.3's plan; TopMetal2's
+                                         within the kit's    minimum is the chip's
+                                         bounds
+=======================================  ==================  ===================================
+
+Checks of 2.0. The sign-off configuration ``signoff/fretwork_135.toml`` includes the locked limits of
+the grade, proves the layout against the synthesis of the grade's sources, times both modes with the
+grade's constraints, holds the drop-in with its frozen section and the synthesis cells and
+utilization with its goals, and compares the committed views in ``views-2.0``. The own checks run on
+the grade's layout, each with its bad input: the bench from a random start (every run), scan flush,
+reset check, power targets with the gated share, floorplan and scan targets, channel count, crossing
+stop, spare check, fill spacing, density and timing with fill, the region refill and the synthesis
+goals.

@@ -73,6 +73,15 @@ closure-1.4b         full sign-off      +0.983      0      +0.225 / +0.073   n/a
 release-1.3.1        release sign-off   +0.984      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 release-1.4          release sign-off   +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
 release-all          release sign-off   +0.983      0      +0.225 / +0.073   n/a       0      2.85, 59.0%
+retime-1.4           retimed, 7.407 ns  -0.286      -7.66  +0.147 / +0.072   n/a       n/a    2.85, 59.0%
+trial-2.0            fill and spares    +0.143      0      +0.197 / +0.080   1         0      2.85, 59.3%
+grade-d              fill and spares    +0.440      0      +0.190 / +0.086   --        0      2.85, 59.4%
+grade-e              fill and spares    +0.050      0      -- / +0.087       --        0      2.85, 59.4%
+grade-i              fill and spares    +0.204      0      +0.221 / +0.086   2         0      2.85, 59.4%
+closure-2.0          full sign-off      +0.094      0      +0.264 / +0.094   n/a       0      2.85, 59.4%
+release-2.0          release sign-off   +0.094      0      +0.264 / +0.094   n/a       0      2.85, 59.4%
+drc_extra-2.0        DRC, extra rules   --          --     --                --        0      2.85, 59.4%
+density-2.0          DRC, density       --          --     --                --        1      2.85, 59.4%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -105,3 +114,6 @@ Records:
 - ``metal-1.4.rst``: the fill of release 1.3.1 and the metal-only fix of release 1.4, their sign-off
   and release runs (trial-1.4, metal-1, drc_extra-1.3.1, density-1.3.1, density-1.4, drc_extra-1.4,
   closure-1.4, closure-1.4b, release-1.3.1, release-1.4, release-all)
+- ``grade-2.0.rst``: the 135 MHz speed grade of release 2.0, from release 1.4 timed at its clock to
+  its sign-off and release runs (retime-1.4, trial-2.0, grade-b to grade-i, slack-2.0h, closure-2.0,
+  release-2.0, drc_extra-2.0, density-2.0)
