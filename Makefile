@@ -30,6 +30,7 @@ include mk/spares.mk
 include mk/density.mk
 include mk/metal.mk
 include mk/grade.mk
+include mk/grade21.mk
 
 # STAGES
 synth: $(NETLIST)
@@ -342,9 +343,9 @@ signoff-early: $(FLOW_DIR)/ci/checked
 # The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
 # global placement with its checks and the equivalence proof, the floorplan and scan targets, the crossing bounds'
 # bad input and the early constraint check, then the function checks of the second patched copy, release 1.4,
-# which holds the patches of release 1.2 as well, and of the third, release 2.0, with its own run list.
+# which holds the patches of release 1.2 as well, and of releases 2.0 and 2.1, with the grade's run list.
 ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early \
-  metal-function grade-function
+  metal-function grade-function grade21-function
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.
@@ -376,22 +377,24 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-# make signoff signs off the newest release, 2.0, and builds what it starts from and what its drop-in check compares
-# with. make signoff-all runs every release's sign-off on one build: release 1.1 first, then 1.2, 1.3, 1.4 and 2.0
-# side by side, once their layouts are built, since their views, checks and reports then lie in separate folders.
-# ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS set the runs apart.
+# make signoff signs off the newest release, 2.1, and builds what it starts from and what its drop-in check compares
+# with. make signoff-all runs every release's sign-off on one build: release 1.1 first, then 1.2, 1.3, 1.4, 2.0 and
+# 2.1 side by side, once their layouts are built, since their views, checks and reports then lie in separate
+# folders. ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and GRADE21_SIGNOFF_FLAGS
+# set the runs apart.
 .PHONY: signoff signoff-all signoff-base
-signoff: signoff-grade
+signoff: signoff-grade21
 
-SIGNOFF_SIDE_JOBS ?= 4
+SIGNOFF_SIDE_JOBS ?= 3
 signoff-all:
 	$(MAKE) signoff-base
-	$(MAKE) metal grade
+	$(MAKE) metal grade grade21
 	$(MAKE) signoff-eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & eco=$$!; \
 	  $(MAKE) signoff-spares SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & spares=$$!; \
 	  $(MAKE) signoff-metal SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & metal=$$!; \
-	  $(MAKE) signoff-grade SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); grade=$$?; \
-	  wait $$eco && wait $$spares && wait $$metal && test $$grade -eq 0
+	  $(MAKE) signoff-grade SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & grade=$$!; \
+	  $(MAKE) signoff-grade21 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); grade21=$$?; \
+	  wait $$eco && wait $$spares && wait $$metal && wait $$grade && test $$grade21 -eq 0
 
 signoff-base: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork

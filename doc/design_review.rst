@@ -21,7 +21,11 @@ The plan of release 2.0 (specification, *Speed grade of release 2.0*) was review
 with release 1.4's layout timed at the grade's clock, the trial and the grade's layout of that time
 and a partial sign-off of it at hand. The trial had run to a routed layout, since the flow takes
 minutes, and the grade's flow settings had been tried on three layouts. Its findings are G-1 to
-G-12, three of them serious, and each changed the plan or the flow before the grade's sign-off.
+G-12, three of them serious, and each changed the plan or the flow before the grade's sign-off. The
+plan of release 2.1 (specification, *Timing with fill of release 2.1*) was reviewed before release
+2.1's first layout, by reading and by recomputing from the measurements on release 2.0's layout. A
+trial of the routed rounds on release 2.0's routed database had run before the review. Its findings
+are T-1 to T-7, one of them serious, and each changed the plan or the flow.
 
 Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
 
@@ -386,7 +390,8 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - --
    * - G-10
      - No RTL change was justified by the rule, but the plan's wording for a later change was looser
-       than the owner's rule.
+       than the specification's rule for the grade's RTL changes (*Speed grade of release 2.0*,
+       sources).
      - note
      - A later change needs a patch of its own that names the path report.
      - --
@@ -400,3 +405,55 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - note
      - Stated once in the plan.
      - --
+   * - T-1
+     - The setup goal (0.2 ns) and the routed margin (0.25 ns) did not cover the fill's cost end by
+       end: on release 2.0 a lane field register loses 0.207 ns to the fill and an SRAM input
+       0.563 ns, and 562 ends lose more than 0.25 ns. An end that met both margins could still fail
+       with the fill, and no step repaired it.
+     - serious
+     - The routed stage draws the fill on its own layout, times it as grounded metal on the sign-off's
+       parasitics and repairs to 0.10 ns with it. The fill check times every corner.
+     - release 2.1 stage report (``setup_with_fill_ns``), ``make fill-timing``
+   * - T-2
+     - The trial's figure with fill timed release 2.0's fill on another layout, where 5,016 fill
+       rectangles overlap its wires.
+     - minor
+     - Figure dropped; the rounds with fill draw the fill on their own layout.
+     - release 2.1 stage report
+   * - T-3
+     - The trial read the constraints only before the parasitics, so its 1,057 cells were hold
+       buffers on misread ports, which cost ``rep_ready`` 0.30 ns of setup. The hold margin and that
+       loss were not stated.
+     - minor
+     - The constraints are read again after each extraction. The plan states the hold margin, what
+       the trial's cells were, and takes the cost from the layout.
+     - correlation of release 2.1 (``make grade21-correlate``)
+   * - T-4
+     - The output ports' gap was given for setup only, and its cause did not fit hold, which moves
+       the same way.
+     - minor
+     - Both checks and both clocks stated, with the cause as measured. The correlation check knows
+       the class and fails on any other.
+     - ``make test-grade21-correlate``
+   * - T-5
+     - The SRAM clock lead's window left out the capture's hold, which the fill narrows, and quoted a
+       hold gain from grounded fill as a bound.
+     - minor
+     - Four sides listed; where the fill raises a hold slack the figure without fill counts.
+     - --
+   * - T-6
+     - The global-route estimate was never timed (the run stopped at EST-0005), its factors came from
+       another netlist, and the placement factors were checked on the layout that set them.
+     - minor
+     - The measurement routes the layout globally again; both estimates are scaled on capacitance
+       and resistance, their accuracy is stated, and the release's stage reports check them out of
+       sample.
+     - ``make correlate-2.0``
+   * - T-7
+     - Several figures were wrong: the extraction's range by class, reset recovery's agreement (8 ps),
+       the worst hold end with fill, the median net, and the typical corner, which the sign-off
+       times and the fill check did not.
+     - note
+     - Figures corrected. The fill check times the typical corner in a session of its own for each
+       mode.
+     - ``make test-fill-timing``

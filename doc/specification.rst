@@ -1098,3 +1098,216 @@ the grade's layout, each with its bad input: the bench from a random start (ever
 reset check, power targets with the gated share, floorplan and scan targets, channel count, crossing
 stop, spare check, fill spacing, density and timing with fill, the region refill and the synthesis
 goals.
+
+Timing with fill of release 2.1
+-------------------------------
+
+Release 2.1 is the 135 MHz grade laid out again, so that the block as it will be built, with its
+metal fill, meets the core clock with margin at every corner, and so that the flow's repairs work
+on the parasitics that the sign-off reads. It replaces release 2.0 as the 135 MHz product, with the
+same function, die, pins and straps. Release 1.4 stays the 115 MHz block.
+
+New rule for the grade. Setup and hold are met at every corner and in both modes with the fill in,
+timed on the sign-off's parasitic corners: the slow corner with its maximum RC, the fast corner
+with its minimum RC, and the typical corner with the nominal RC. The fill is modelled as grounded
+metal (below).
+
+Sources. The grade's patches, then those of release 2.1 in ``eco/2.1``. Its constraints and run list
+are release 2.0's, and its RTL is release 1.4's, so its synthesis is release 2.0's netlist. The flow
+changes are a patch of their own, so that releases 1.1 to 2.0 build as before.
+
+Parasitics of the sign-off and of the flow. Every figure below is measured on release 2.0's final
+layout (final DEF MD5 ecd4a207) by ``make correlate-2.0``, which times each mode at each corner in a
+session of its own. The sign-off extracts the DEF with OpenROAD's extraction, the kit's one set of
+rules and each cut layer's resistance set to the technology LEF's (20 ohms on Via1 to Via4). The
+rules are nominal, so the slow corner takes every capacitance times 1.12 and the fast corner times
+0.88, and resistance is the same at both. Release 2.0's flow extracted with the router's own
+extraction, on the same rules, with no factor at either corner, and with every cut at 2 ohms, since
+the platform's wire values set the cuts to a tenth of the LEF's and the database keeps that value.
+On the same layout the router's extraction gives 3.1% more capacitance than the sign-off's (5.4% at
+the median of the nets over 1 fF, 0.91 to 1.57 times net by net) and 0.24 times its resistance, or
+0.995 times with the cuts at 20 ohms. None of the router's older extraction versions matches the
+sign-off's (the closest gives +1.2%).
+
+Each step below is one change from the flow's reading towards the sign-off's, with the layout and
+the libraries the same. Worst setup slack at the slow corner, in ns:
+
+=====================  ==========  ==========  ==========  ==========
+class                  release     cuts at     capacit-    sign-off's
+                       2.0 flow    20 ohms     ance x1.12  extraction
+=====================  ==========  ==========  ==========  ==========
+slice rotation         +0.204      +0.202      +0.007      +0.094
+lane rounding          +0.337      +0.325      +0.046      +0.104
+other registers        +0.627      +0.625      +0.368      +0.426
+SRAM read capture      +0.419      +0.476      +0.480      +0.467
+lane accumulators      +0.517      +0.515      +0.385      +0.474
+FSK cross sum          +0.593      +0.595      +0.489      +0.595
+lane multiplier        +0.811      +0.810      +0.677      +0.782
+SRAM inputs            +1.183      +1.158      +0.753      +0.773
+reference phase        +0.841      +0.845      +0.733      +0.821
+input ports            +1.021      +1.016      +0.955      +0.967
+reset recovery         +3.477      +3.452      +3.308      +3.335
+=====================  ==========  ==========  ==========  ==========
+
+- The cuts explain little of the gap (-0.002 ns at the slice paths, -0.025 ns at the SRAM inputs).
+  Their resistance shields part of a net's load from its driver, so the SRAM read capture even
+  gains.
+- The capacitance factor explains all of it and more: -0.195 ns at the slice paths, -0.28 ns at lane
+  rounding and -0.41 ns at the SRAM inputs, whose input nets are long.
+- The router's extraction, heavier than the sign-off's, takes back up to 0.106 ns by class (0.087 ns
+  at the slice paths) and costs the read capture 0.013 ns.
+- The sign-off's own extraction in the router's timer gives the sign-off's figures within 2 ps for
+  the setup and hold of every class of registers in both modes, and within 8 ps for reset recovery,
+  once the constraints are read after the parasitics. The port budgets refer to the register whose
+  clock arrival is nearest the mean, which the constraints choose as they are read; read before the
+  parasitics, input-port hold came out 0.067 ns low.
+- The output ports read worse in the router's timer by the same amount at setup and at hold: 0.18 ns
+  at the slow corner and 0.08 ns at the fast corner for the core clock's ports, 0.06 and 0.02 ns for
+  the APB ports. The budgets thus stand earlier for setup and later for hold, which fits the two
+  timers taking the reference register's clock arrival on opposite derate sides for the two checks.
+  The flow is pessimistic there. It keeps over 1.6 ns of setup at the outputs, but pads the hold of
+  ports that the sign-off reads at 0.16 to 0.17 ns (``fe_ready`` reads 0.079 ns in the flow).
+- Hold at the fast corner agreed within 17 ps for every class of registers before, and within 2 ps
+  on the sign-off's extraction; the output ports are the exception above.
+
+The estimates before routing. The estimates keep the platform's values per layer and take the cuts at
+the LEF's resistance. On release 2.0's layout the placement estimate gives 15.4% more capacitance
+and 11.2% more resistance than the sign-off's nominal extraction. The same layout routed globally
+again gives 2.1% more capacitance (10.6% at the median net) and 46% more resistance. Each scene's
+values are scaled so that the totals over the nets are the sign-off's at that corner:
+
+==================  ===================  ===================
+estimate            slow corner          fast corner
+                    (capacitance,        (capacitance,
+                    resistance)          resistance)
+==================  ===================  ===================
+placement           x0.970, x0.899       x0.763, x0.899
+global route        x1.098, x0.683       x0.863, x0.683
+==================  ===================  ===================
+
+An estimate is no extraction, and these factors are fitted and checked on the same layout.
+
+- Calibrated, the placement estimate reads the setup classes from 0.145 ns worse (SRAM read capture)
+  to 0.201 ns better (lane rounding) than the sign-off at the slow corner, and hold at the fast
+  corner within 24 ps. The classes that it reads better are long nets, whose detours it cannot see.
+- The global-route estimate reads the slice paths 0.405 ns worse than the sign-off. Its clock nets
+  bring a slice's launch clock 0.29 ns late (2.89 ns against 2.60 ns), and the same skew makes it
+  read hold at the fast corner up to 0.125 ns low (FSK cross sum). With the platform's values it read
+  hold up to 0.20 ns low. Its repairs therefore add setup and hold cells that the routed rounds would
+  not need; we keep them, as release 2.0 did, and the layout's stage reports give their count.
+- The stage reports of release 2.1's layout show each estimate against the final sign-off, out of
+  the sample that set the factors.
+
+The fill. The sign-off reads the DEF and does not see the fill. The fill timing check lays the
+fill's rectangles as shapes of one grounded net, extracts with the sign-off's extraction and times
+both modes at every corner with the sign-off's factors: the slow and fast corners together, the
+typical corner in a session of its own. Grounded fill overstates the load, since a floating shape
+between a wire and its neighbour adds its coupling in series, and the extraction has no model of
+floating metal. We keep the grounded figure as the bound on setup. It is no bound on hold, so where
+the fill raises a hold slack the figure without fill is the one that counts. On release 2.0's layout
+with its own fill, worst setup slack by class at the slow corner:
+
+=====================  =============  ==========  ==========
+class                  no fill        fill        cost
+=====================  =============  ==========  ==========
+slice rotation         +0.094         -0.027      -0.120
+lane rounding          +0.104         -0.058      -0.162
+other registers        +0.426         +0.271      -0.155
+SRAM inputs            +0.773         +0.371      -0.403
+lane multiplier        +0.782         +0.674      -0.108
+reference phase        +0.821         +0.716      -0.105
+FSK cross sum          +0.595         +0.522      -0.072
+lane accumulators      +0.474         +0.402      -0.072
+SRAM read capture      +0.467         +0.476      +0.009
+input ports            +0.967         +0.896      -0.072
+reset recovery         +3.335         +3.197      -0.138
+=====================  =============  ==========  ==========
+
+So release 2.0 with its fill misses setup by 0.058 ns at the sign-off's slow corner (worst +0.094
+without fill, a cost of 0.152 ns). End by end the cost is larger: up to 0.207 ns at a register (a
+lane's field register, from +0.354 to +0.147 ns) and 0.563 ns at an SRAM input, and 562 ends lose
+more than 0.25 ns (278 SRAM inputs, 238 other registers, 34 reference-phase and 12 lane-rounding
+ends). No single setup margin covers that, so the flow repairs with the fill itself (below). Hold at
+the fast corner moves by -0.017 to +0.030 ns by class with the fill. Shift mode keeps +3.29 ns of
+setup.
+
+Fixes and their cost.
+
+- Timing on the sign-off's parasitics. From the placement to the fill check every step times each
+  scene on the parasitics above: the calibrated estimates before routing, and after routing the
+  sign-off's extraction of the stage's DEF, scaled per corner, with the constraints read again after
+  it. The database's cuts take the LEF's resistance. This costs nothing by itself.
+- Routed rounds without fill. The router's own routed repair extracts with its own engine and has no
+  corner factor, so release 2.1 replaces it by rounds of its own: the sign-off's extraction, then
+  slew and load, setup to a margin of 0.25 ns and hold to 0.1 ns, then detailed placement and an
+  incremental route, for at most three rounds.
+- Routed rounds with fill. Then the stage draws the fill on its own layout as the fill stage will
+  (the layout streamed to GDS and the fill script run on it), lays it as grounded metal, times on
+  the sign-off's extraction and repairs setup to 0.10 ns and hold to 0.1 ns with it, for at most
+  three rounds. The fill leaves the design before each repair, so the router never sees it. The
+  final fill, drawn after the spares, differs from it only around the spares and their tie nets.
+- Cost. A trial of three rounds without fill on release 2.0's routed database, run before the
+  review, took the worst setup on the sign-off's parasitics from +0.094 to +0.275 ns with 15 resized
+  cells, and added 1,057 cells (8,100 um2, 0.28 points of utilization, 0.08 mW of full load). It
+  read the constraints only before the parasitics, so those cells were hold buffers, most of them on
+  ports whose hold it misread, and they cost an input port (``rep_ready``) 0.30 ns of setup. Its
+  figure with fill used release 2.0's fill, which overlaps 5,016 of its wires, and is not used. The
+  cost of release 2.1 is therefore the layout's own; the utilization goal bounds it at 0.6 points
+  (about 17,000 um2) over release 2.0.
+- Slices' read capture copied for the FSK decoder. Not taken. Its cause, a capture flop that drives
+  0.2 pF to its own fold and to the decoder with a 0.54 ns slew, is the load that the rounds size
+  for on the sign-off's parasitics. A copy would take 384 flops (about 21,000 um2), which would carry
+  utilization to 60.14%, past its goal, and their clock power.
+- The SHIFT word copied per group of lanes. Not taken. The class lost its margin on one weak buffer
+  of the word's tree (a ``buf_1`` driving 0.24 pF with a 1.5 ns slew), which the router's lighter
+  reading had let stand; in the trial the rounds took the class to +0.449 ns.
+- Useful skew between each slice's capture and rotation clocks. Not taken. Skew there spends the
+  hold margin at the fast corner (+0.094 ns at the sign-off of release 2.0), and the rounds reach the
+  margins without it.
+
+SRAM clock lead. The lead stays at release 2.0's aim of 0.6 ns. Its window on the sign-off's
+parasitics of release 2.0, without and with fill: the read capture's setup +0.467 and +0.476 ns and
+its hold +0.127 and +0.120 ns at the fast corner (+0.331 and +0.316 ns at the slow corner); the SRAM
+inputs' setup +0.773 and +0.371 ns and their hold +0.144 ns at the fast corner, which the fill
+raises and so does not bound. A longer lead costs the inputs' setup and the capture's hold, a
+shorter one the capture's setup and the inputs' hold. The fill narrows the inputs' setup side most.
+
+Late changes. The ring repair after routing and the held nets that the tie route releases change
+nets after the last repair. The fill timing check lists each such net with its worst setup and
+hold slack with fill.
+
+Floorplan, SRAM places, guides, pins, spares (48 groups of 16 and 240 ties) and fill are release
+2.0's. The sign-off's frozen check holds release 2.1 to release 1.4's final DEF for ports, pins, pin
+order, outline, TopVia1 and TopMetal1.
+
+Goals of release 2.1. Set from the measurements above and committed before its first layout.
+
+=======================================  ==================  ===================================
+figure                                   goal                from
+=======================================  ==================  ===================================
+worst setup slack at the sign-off        at least 0.200 ns   the fill's cost at release 2.0's
+(``setup_slack_ns``, no fill)                                worst ends (0.120 and 0.162 ns at
+                                                             the slice paths and lane rounding),
+                                                             and 0.05 ns for the fill of another
+                                                             layout; ends that the fill costs
+                                                             more are held by the rounds with
+                                                             fill and the fill check
+setup and hold with grounded fill,       0 ns or more        the rule above
+every corner and mode (own check)
+standard cells at synthesis              at most 39,200      release 2.0's goal; the netlist is
+                                                             the same
+standard-cell area at synthesis          at most 623,000     as above
+                                         um2
+utilization at the fixed outline, with   at most 60.0%       release 2.0's 59.40% and the rounds'
+spares                                                       cells
+spares                                   768 spare cells     as release 2.0
+                                         and 240 ties in
+                                         48 groups
+fill                                     every window        as release 2.0; TopMetal2's minimum
+                                         within the kit's    is the chip's
+                                         bounds
+=======================================  ==================  ===================================
+
+The flow's rounds aim at 0.25 ns without fill and 0.10 ns with it, over the goals, for the spare
+stage, the final fill and the late changes. The correlation of the released layout, class by class,
+is in the run record.
