@@ -252,9 +252,17 @@
  set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $check_log] end]
 --- a/flow/config.tcl
 +++ b/flow/config.tcl
-@@ -90,6 +90,10 @@
- # 0.2 ns in hand.
- set setup_margin 0.2
+@@ -85,11 +85,14 @@
+ set sram_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} ;# longest first
+ 
+ # TIMING REPAIR
+-# Release 2.0: in its trial at 7.407 ns the sign-off's extraction read the slices' rotation paths 0.1 ns worse than
+-# the flow's, and the fill, which neither sees, cost 0.13 ns with grounded fill in release 1.3, so the repairs keep
+-# 0.2 ns in hand.
+-set setup_margin 0.2
++# Release 2.1: the margins are kept by the routed rounds on the sign-off's parasitics, and the global-route
++# estimate reads the slice paths 0.4 ns worse than the sign-off, so the repairs before routing keep 0.05 ns.
++set setup_margin 0.05
  set hold_margin 0.1           ;# the SRAM inputs' hold at the slow corner needs it once routed
 +set signoff_setup_margin 0.25 ;# routed rounds, 0.05 ns over the goal for the spare stage and late changes
 +set signoff_rounds 3          ;# routed rounds on the sign-off's extraction
@@ -263,7 +271,7 @@
  set slew_margin 20            ;# percent of the slew limits kept in hand for extraction
  set cap_margin 20             ;# percent of the capacitance limits
  
-@@ -103,6 +107,16 @@
+@@ -103,6 +106,16 @@
  set routed_limit_margin 25    ;# percent of slew and load limits held on extracted wires, for the sign-off RC
  set rc_rules $platform/rcx_patterns.rules
  
