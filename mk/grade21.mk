@@ -4,7 +4,7 @@
 # and ties the spares and draws the fill, as release 2.0 does.
 GRADE21_DIR := $(BUILD)/grade21
 GRADE21_SRC := $(GRADE21_DIR)/src
-GRADE21_PATCHES := $(GRADE_PATCHES) eco/2.1/flow.patch
+GRADE21_PATCHES := $(GRADE_PATCHES) eco/2.1/flow.patch eco/2.1/checks.patch
 GRADE21_SIGNOFF_CONFIG := signoff/fretwork_21.toml
 
 .PHONY: grade21-copy grade21-function

@@ -1,0 +1,20 @@
+--- a/tests/cases/spare_in_chain.sed
++++ b/tests/cases/spare_in_chain.sed
+@@ -2,5 +2,5 @@
+   s/(\.Q([^)]*)/(.Q(spare_chain_link)/
+   s/(\.CLK(/(.Q(spare_chain_link), .CLK(/
+ }
+-/sg13g2_sdfrbpq_1 spare_g32_sdfrbpq_1 /,/;/s/\.SCD([^)]*)/.SCD(net10881)/
+-/sg13g2_sdfrbpq_1 \\u_apb_regs\/tip_tune_q\[19\]\$_DFF_P_ /,/;/s/\.SCD(net10881)/.SCD(spare_chain_link)/
++/sg13g2_sdfrbpq_1 spare_g32_sdfrbpq_1 /,/;/s/\.SCD([^)]*)/.SCD(net10504)/
++/sg13g2_sdfrbpq_1 \\u_apb_regs\/tip_tune_q\[19\]\$_DFF_P_ /,/;/s/\.SCD(net10504)/.SCD(spare_chain_link)/
+--- a/tests/cases/fill_nets.txt
++++ b/tests/cases/fill_nets.txt
+@@ -1,6 +1,6 @@
+ _00001_
+ _00009_
+-_00979_
++_00980_
+ _02884_
+ _04450_
+ gen_lane\[5\].u_lane\/g_field\[3\].field_q\[8\]
