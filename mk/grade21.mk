@@ -59,7 +59,7 @@ grade21-views-commit: grade21
 	cp -r $(GRADE21_SRC)/views/. $(GRADE21_VIEWS)/
 	cp $(GRADE21_BUILD)/views/spare_map.tsv $(GRADE21_VIEWS)/
 
-signoff-grade21: grade21-views grade21-checks grade21-synth-goals test-grade21-synth-goals metal \
+signoff-grade21: grade21-views grade21-checks grade21-synth-goals test-grade21-synth-goals grade21-pins test-grade21-pins metal \
   signoff/feed_points.toml
 	signoff run $(GRADE21_SIGNOFF_CONFIG) $(GRADE21_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork_21
 	$(MAKE) grade21-correlate test-grade21-correlate
@@ -194,3 +194,21 @@ $(CORRELATE_20)/groute_calibrated_%.tsv: $(CORRELATE_20_DEPS)
 	$(CORRELATE_20_ENDS) ENDS_PARASITICS=global_routing ENDS_CAP_FACTOR=$(CORRELATE_20_ROUTE_ESTIMATE) \
 	  ENDS_RES_FACTOR=0.683 \
 	  $(ROUTER) flow/timing_ends.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+# PINS AGAINST RELEASES 1.4 AND 2.0
+# Release 2.1's abstract must have release 1.4's and release 2.0's pins: the same names in the same order, on the
+# same layers with the same rectangles. An abstract with fe_valid's pin moved by 1 um must fail.
+GRADE21_PINS := $(GRADE21_DIR)/pins
+.PHONY: grade21-pins test-grade21-pins
+grade21-pins: scripts/pin_compare.py
+	mkdir -p $(GRADE21_PINS)
+	python3 scripts/pin_compare.py views-1.4/fretwork.lef views-2.0/fretwork.lef $(GRADE21_VIEWS)/fretwork.lef \
+	  > $(GRADE21_PINS)/compare.txt; status=$$?; cat $(GRADE21_PINS)/compare.txt; exit $$status
+
+test-grade21-pins: scripts/pin_compare.py tests/cases/pin_moved.sed
+	rm -rf $(GRADE21_PINS)/moved && mkdir -p $(GRADE21_PINS)/moved
+	sed -f tests/cases/pin_moved.sed $(GRADE21_VIEWS)/fretwork.lef > $(GRADE21_PINS)/moved/fretwork.lef
+	! cmp -s $(GRADE21_VIEWS)/fretwork.lef $(GRADE21_PINS)/moved/fretwork.lef
+	python3 scripts/pin_compare.py views-1.4/fretwork.lef $(GRADE21_PINS)/moved/fretwork.lef \
+	  > $(GRADE21_PINS)/moved/compare.txt; test $$? -eq 1
+	grep "^FAIL  .*: pin fe_valid differs in layer or rectangle$$" $(GRADE21_PINS)/moved/compare.txt
