@@ -43,6 +43,28 @@ fretwork-135,setup_slack_ns,0.094056
 fretwork-135,synth_cells,38931
 fretwork-135,timed_endpoints,44614
 fretwork-135,wire_length_um,2.84408e+06
+fretwork-21,bench_cycles,19295
+fretwork-21,bench_idle_from_ns,1243
+fretwork-21,bench_idle_to_ns,149403
+fretwork-21,bench_power_from_ns,875
+fretwork-21,bench_power_to_ns,142936
+fretwork-21,bench_quarter_from_ns,875
+fretwork-21,bench_quarter_to_ns,254115
+fretwork-21,bench_samples_per_kcycle,3000
+fretwork-21,bench_solver_latency_cycles,686
+fretwork-21,cell_area_um2,803770
+fretwork-21,core_area_um2,2.85335e+06
+fretwork-21,die_area_um2,3.06602e+06
+fretwork-21,excepted_endpoints,12610
+fretwork-21,exceptions,17
+fretwork-21,hold_slack_ns,0.075162
+fretwork-21,max_delays_ns,7.407
+fretwork-21,period_ns,7.407
+fretwork-21,power_mw,31.814
+fretwork-21,setup_slack_ns,0.370157
+fretwork-21,synth_cells,38931
+fretwork-21,timed_endpoints,44614
+fretwork-21,wire_length_um,2.86542e+06
 fretwork-eco,bench_cycles,19277
 fretwork-eco,bench_idle_from_ns,1311
 fretwork-eco,bench_idle_to_ns,175231
