@@ -466,3 +466,52 @@ What changes:
 - the GDS, the netlists and the SPEF, which ``make grade-views`` builds, and the spare map
   (``views-2.0/spare_map.tsv``), whose groups stand at other places than release 1.4's;
 - the scan chains' order, which follows the grade's placement (the chain report in the build).
+
+Release 2.1 in release 2.0's place
+----------------------------------
+
+Release 2.1 replaces release 2.0 as the 135 MHz block. It is the same grade laid out again, with the
+flow's timing on the sign-off's parasitic corners and its repairs run against its own metal fill, so
+that the block as it will be built, fill in, meets 7.407 ns at every corner.
+
+What stays against releases 1.4 and 2.0:
+
+- the die, the outline, the supply ring and straps (TopVia1 and TopMetal1, held by the sign-off's
+  frozen check to release 1.4's final DEF), so the chip's TopMetal2 straps and feed points stay;
+- every signal and supply pin: ``make grade21-pins`` finds the same 237 pins in the same order, on the
+  same layers and with the same rectangles, in the abstracts of releases 1.4, 2.0 and 2.1. Only the
+  pins' antenna figures differ, since the wiring behind each pin is new, so the chip's antenna check
+  must read release 2.1's abstract;
+- the function, registers, reset values, scan ports, the constraints (``views-2.1/constraints``, the
+  same core clock of 7.407 ns, crossing and reset bounds and port budgets as release 2.0) and the
+  spare groups' number and kinds.
+
+What changes against release 2.0:
+
+- the timing models (``views-2.1/``). They are written from the sign-off's extraction, as before, but
+  the layout under them now keeps its margin with the fill in: the worst setup slack without fill is
+  +0.371 ns at the slow corner in the flow (release 2.0: +0.204 ns), and the sign-off's own figure is
+  in the release notes;
+- cells, wires, clock tree, spare places (``views-2.1/spare_map.tsv``) and fill, and so every mask but
+  TopVia1, TopMetal1, TopVia2 and TopMetal2;
+- power, in our own figures at the slow corner: 22.670 mW at full load (release 2.0: 22.58 mW),
+  0.979 mW with the pen absent and 7.331 mW at quarter rate.
+
+Timing with fill. The sign-off reads the DEF, which holds no fill. Extracted with the final fill as
+grounded shapes, which overstates its load, on the sign-off's extraction and corner factors, the
+routed layout keeps (flow, run ``layout-2.1b``):
+
+==============  ==========  ==========  ==========  ==========
+corner, mode    setup       setup       hold        hold
+                no fill     fill        no fill     fill
+==============  ==========  ==========  ==========  ==========
+slow, func      +0.371      +0.297      +0.163      +0.156
+fast, func      +2.220      +2.199      +0.075      +0.081
+typical, func   --          +1.843      --          +0.120
+slow, shift     +2.802      +2.504      +0.163      +0.156
+fast, shift     +5.530      +5.430      +0.075      +0.081
+typical, shift  --          +4.373      --          +0.120
+==============  ==========  ==========  ==========  ==========
+
+The typical corner is timed with fill only. Where the fill raises a hold slack, the figure without
+fill is the one that counts, since grounded fill is no bound on hold.

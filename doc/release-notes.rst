@@ -1,6 +1,55 @@
 Fretwork-ASD release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 as the 135 MHz speed grade: the same function, RTL, constraints,
+die, pins and straps, laid out again so that the block as it will be built, with its metal fill,
+meets 7.407 ns with margin at every corner and in both modes. Release 1.4 stays the 115 MHz block.
+
+- Every timing step of the flow is on the sign-off's parasitics: the placement and global-route
+  estimates scaled per corner to the sign-off's totals, and after routing the sign-off's own
+  extraction of the stage's layout with its corner factors (capacitance x1.12 at the slow corner,
+  x0.88 at the fast one) and the LEF's cut resistance. Release 2.0's flow used the router's
+  extraction with no corner factor, and read the slices' paths 0.11 ns and lane rounding 0.23 ns
+  better than the sign-off.
+- The routed stage draws the fill on its own layout, times it as grounded metal and repairs against
+  it. The fill timing check times every corner, the typical one included, and fails on a negative
+  slack at any of them.
+- The repairs before routing keep 0.05 ns of setup (release 2.0: 0.2 ns), since the global-route
+  estimate reads the slices' paths 0.4 ns worse than the sign-off; the routed rounds keep 0.25 ns
+  without fill and 0.10 ns with it. On the released layout they had nothing to repair.
+- None of the RTL candidates was taken (a copy of the slices' read capture, the SHIFT word per lane
+  group, useful skew); the specification gives each one's reason.
+
+Release 2.1's sign-off: in the working build of commit b3d0343 (run ``signoff-2.1w``), ``make
+signoff-grade21`` with ``--record`` ended in SIGNOFF PASS (31 passed), the frozen check holding ports,
+pins, pin order, outline, TopVia1 and TopMetal1 to release 1.4's final DEF, and the flow's last timing
+agreed with the sign-off's within 10 ps for every class of registers (run record *fill-2.1*). The
+clean-checkout and release runs are in the README's status.
+
+====================================  ==================  ===============================
+figure                                goal or limit       release 2.1
+====================================  ==================  ===============================
+core clock, slow corner, with OCV     7.407 ns            setup slack +0.370 ns
+setup slack at the sign-off (goal)    >= 0.200 ns         +0.370 ns
+hold slack, fast and slow corners     >= 0                +0.075, +0.173 ns
+scan shift and capture at 25 MHz      >= 0                +2.794 ns, +0.075 ns
+setup slack with fill, slow corner    >= 0                +0.297 ns (flow, sign-off's RC)
+hold slack with fill, fast corner     >= 0                +0.081 ns (+0.075 without)
+standard cells at synthesis           <= 39,200           38,931
+standard-cell area at synthesis       <= 623,000 um2      618,177 um2
+utilization with spares               <= 60.0%            59.73%
+spares                                768 and 240 ties    768 and 240 ties in 48 groups
+full load, pen absent, quarter rate   --, 15%, 40%        22.67 mW, 4.3%, 32.3%
+flops behind clock gates              >= 90%              98.8% (48 spare flops)
+static IR drop                        <= 3%               0.084% (0.91 mV)
+mutants, first and control draw       85%, 70%            27 of 30, 17 of 20
+pins and straps against 1.4 and 2.0   unchanged           unchanged (frozen check, pin
+                                                          comparison)
+====================================  ==================  ===============================
+
 Release 2.0
 -----------
 
@@ -25,23 +74,40 @@ pins, pin order, outline, TopVia1 and TopMetal1 to release 1.4's final DEF. The 
 found no marker on its GDS (``drc_extra-2.0``), and the sign-off's density run failed only TopMetal2's
 minimum (``density-2.0``).
 
-====================================  ==================  ===============================
-figure                                goal or limit       release 2.0
-====================================  ==================  ===============================
-core clock, slow corner, with OCV     7.407 ns            setup slack +0.094 ns
-hold slack, fast and slow corners     >= 0                +0.094, +0.264 ns
-setup slack with fill (flow)          >= 0                +0.092 ns
-standard cells at synthesis           <= 39,200           38,931
-standard-cell area at synthesis       <= 623,000 um2      618,177 um2
-utilization with spares               <= 60.0%            59.40%
-spares                                768 and 240 ties    768 and 240 ties in 48 groups
-flop to nearest spare group's cells   <= 300 um           261.4 um (Manhattan)
-full load, pen absent, quarter rate   --, 15%, 40%        22.58 mW, 4.6%, 32.4%
-flops behind clock gates              >= 90%              98.8% (48 spare flops)
-static IR drop                        <= 3%               0.081%
-pins and straps against 1.4           unchanged           unchanged (frozen check)
-mutants, first and control draw       85%, 70%            28 of 30, 20 of 20
-====================================  ==================  ===============================
+The figures of release 2.0, as the README gave them while it was the 135 MHz release (runs
+``release-2.0``, ``closure-2.0``, ``drc_extra-2.0`` and ``density-2.0``):
+
+==========================================  ========================  ==========================
+target                                      limit                     release 2.0
+==========================================  ========================  ==========================
+core clock, slow corner, with OCV           135 MHz (7.407 ns), 2.0   setup slack +0.094 ns
+                                            115 MHz (8.695 ns), 1.4
+APB clock                                   50 MHz                    met
+hold, fast and slow corners                 >= 0                      +0.094 ns, +0.264 ns
+scan shift and capture at 25 MHz            setup and hold >= 0       +3.485 ns, +0.094 ns
+port budgets (3.5, 4.3 and 10 ns)           as constrained            met; port skew 0.116 ns
+samples within a burst                      3 per cycle               3,000 per 1,000 cycles
+solver report after the last sample         <= 1,000 cycles           686 cycles
+pen-absent power against full load          <= 15%                    4.6% (1.04 of 22.58 mW)
+quarter-rate power against full load        <= 40%                    32.4% (7.32 of 22.58 mW)
+flops behind clock gates                    >= 90%                    98.8% (48 spare flops)
+static IR drop per rail                     <= 3%                     0.081% (0.88 mV)
+die area                                    <= 3,367,920 um2 (1.4),   3,066,021 um2
+                                            3,066,021 um2 (2.0)
+pins and supply straps                      2.0: those of 1.4         unchanged (frozen check)
+starting utilization                        56%                       as release 1.1
+utilization with spares                     2.0: <= 60.0% (goal)      59.40%
+SRAM area                                   six 512x64                900,614 um2
+signals on Metal1 to Metal5                 nothing above Metal5      none above Metal5
+global routing with the usual reserve       no overflow               none; 2 reserve tracks
+DRC and LVS                                 clean                     0 markers, LVS clean
+density of the block's layers (kit)         kit's minimums, maximums  all met but TopMetal2's
+                                            and 800 um windows        minimum (the chip's)
+mutants caught, first and control draw      85% and 70%               28 of 30, 20 of 20
+cells at synthesis                          2.0: <= 39,200 (goal)     38,931
+standard-cell area at synthesis             2.0: <= 623,000 um2       618,177 um2
+cells in the layout, with spares and ties   --                        47,521
+==========================================  ========================  ==========================
 
 Release 1.4
 -----------

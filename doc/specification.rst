@@ -1309,5 +1309,9 @@ fill                                     every window        as release 2.0; Top
 =======================================  ==================  ===================================
 
 The flow's rounds aim at 0.25 ns without fill and 0.10 ns with it, over the goals, for the spare
-stage, the final fill and the late changes. The correlation of the released layout, class by class,
+stage, the final fill and the late changes. The repairs before routing kept release 2.0's 0.2 ns of setup in
+the first layout of release 2.1, which came to 59.57% utilization before its spares, about 60.07%
+with them and so over the goal. Since the global-route estimate reads the slices' paths 0.4 ns worse
+than the sign-off, those repairs bought margin that the routed layout did not need, and they now keep
+0.05 ns; the routed rounds keep the margins above (run record *fill-2.1*). The correlation of the released layout, class by class,
 is in the run record.

@@ -82,6 +82,12 @@ closure-2.0          full sign-off      +0.094      0      +0.264 / +0.094   n/a
 release-2.0          release sign-off   +0.094      0      +0.264 / +0.094   n/a       0      2.85, 59.4%
 drc_extra-2.0        DRC, extra rules   --          --     --                --        0      2.85, 59.4%
 density-2.0          DRC, density       --          --     --                --        1      2.85, 59.4%
+correlate-2.0        timed, 2.0 layout  +0.094      0      +0.264 / +0.094   n/a       n/a    2.85, 59.4%
+trial-2.1            routed rounds      +0.275      0      -- / --           n/a       n/a    2.85, 59.7%
+layout-2.1a          detailed route     +0.340      0      -- / --           --        0      2.85, 59.6%
+layout-2.1b          fill and spares    +0.371      0      +0.163 / +0.075   1         0      2.85, 59.7%
+signoff-2.1w         full sign-off      +0.370      0      +0.173 / +0.075   n/a       0      2.85, 59.7%
+density-2.1          DRC, density       --          --     --                --        1      2.85, 59.7%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -117,3 +123,6 @@ Records:
 - ``grade-2.0.rst``: the 135 MHz speed grade of release 2.0, from release 1.4 timed at its clock to
   its sign-off and release runs (retime-1.4, trial-2.0, grade-b to grade-i, slack-2.0h, closure-2.0,
   release-2.0, drc_extra-2.0, density-2.0)
+- ``fill-2.1.rst``: release 2.1, the grade timed on the sign-off's parasitics and repaired with its
+  fill: what ran before the review, the layouts, the fill timing, the correlation and the sign-off
+  runs (correlate-2.0, trial-2.1, layout-2.1a, layout-2.1b, signoff-2.1w, density-2.1)
