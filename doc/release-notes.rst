@@ -26,8 +26,10 @@ meets 7.407 ns with margin at every corner and in both modes. Release 1.4 stays 
 Release 2.1's sign-off: in the working build of commit b3d0343 (run ``signoff-2.1w``), ``make
 signoff-grade21`` with ``--record`` ended in SIGNOFF PASS (31 passed), the frozen check holding ports,
 pins, pin order, outline, TopVia1 and TopMetal1 to release 1.4's final DEF, and the flow's last timing
-agreed with the sign-off's within 10 ps for every class of registers (run record *fill-2.1*). The
-clean-checkout and release runs are in the README's status.
+agreed with the sign-off's within 10 ps for every class of registers (run record *fill-2.1*). The kit's
+extra DRC rules found no marker on its GDS (``drc_extra-2.1``), and the sign-off's density run failed
+only TopMetal2's minimum (``density-2.1``). The clean-checkout and release runs are in the README's
+status.
 
 ====================================  ==================  ===============================
 figure                                goal or limit       release 2.1

@@ -157,7 +157,9 @@ Figures: setup +0.370 ns (slow), hold +0.075 ns (fast) and +0.173 ns (slow), shi
 typical hold +0.133 ns, port skew 0.131 ns, clock skew 0.251 ns, static drop 0.084% (0.911 mV on VSS),
 mutants 27 of 30 (survivors 5, 14, 27) and 17 of 20 (93, 103, 104), workload power by the sign-off's
 engine 31.81 mW. The sign-off's density run (``make grade21-density``, run ``density-2.1``) failed only
-``rule/TM2.c``, TopMetal2's minimum, which is the chip's.
+``rule/TM2.c``, TopMetal2's minimum, which is the chip's. The kit's extra rules (``make grade21-drc-extra``, run
+``drc_extra-2.1``) found no marker on the filled GDS (drc 3 of 3 items passed, in 58 minutes on one
+core).
 
 Correlation
 -----------
