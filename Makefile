@@ -343,9 +343,11 @@ signoff-early: $(FLOW_DIR)/ci/checked
 # The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
 # global placement with its checks and the equivalence proof, the floorplan and scan targets, the crossing bounds'
 # bad input and the early constraint check, then the function checks of the second patched copy, release 1.4,
-# which holds the patches of release 1.2 as well, and of releases 2.0 and 2.1, with the grade's run list.
+# which holds the patches of release 1.2 as well, and of release 2.1, with the grade's run list. Release 2.0's
+# function checks read the same RTL, bench, model and run list as release 2.1's (its patches change the flow and
+# the checks' inputs only), so make grade-function runs them outside the landing check.
 ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early \
-  metal-function grade-function grade21-function
+  metal-function grade21-function
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.
