@@ -211,5 +211,7 @@ Not run or open
 - The late-changed nets: the ring repair found no ring and the tie route released no held net on
   this layout, so the fill check's list is empty. The listing has not been seen on a non-empty list
   in release 2.1's flow.
-- The mutant control draw keeps three survivors (93, 103, 104) that release 2.0's caught, with the
-  same RTL and bench; the cause was not found.
+- The mutant verdicts move from run to run with the same inputs: 17 of 20 in the control draw in
+  ``signoff-2.1w``, 19 of 20 for release 2.1 and 18 of 20 for release 2.0 in CI on commit e60f3a2,
+  and 20 of 20 in release 2.0's release run; 27 or 28 of 30 in the first draw. The cause was not
+  traced.
