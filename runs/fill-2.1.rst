@@ -215,3 +215,22 @@ Not run or open
   ``signoff-2.1w``, 19 of 20 for release 2.1 and 18 of 20 for release 2.0 in CI on commit e60f3a2,
   and 20 of 20 in release 2.0's release run; 27 or 28 of 30 in the first draw. The cause was not
   traced.
+
+Clean checkout
+--------------
+
+Run ``closure-2.1`` is a clean checkout of commit b3d0343 with an empty build folder, running ``make
+THREADS=8 SIGNOFF_SIDE_JOBS=3 GRADE21_SIGNOFF_FLAGS=--record signoff-all``. Release 1.1's sign-off
+passed (SIGNOFF PASS fretwork: 31 passed; not applicable: frozen, levels, faults). The layouts of
+releases 1.4, 2.0 and 2.1 came out byte for byte as in the working build, which was built at the
+same thread count on the same machine: release 1.4's final DEF MD5 ``1d28a30f...``, release 2.0's
+``ecd4a207...``, and release 2.1's layout DEF ``2fbcd596...``, final DEF ``1cf39912...`` and filled GDS
+sha256 ``16a30095...``, so release 2.1's layout repeats in two builds. The five sign-offs of releases
+1.2 to 2.1 side by side were still running (each had passed its first checks, release 2.1's its
+frozen, equivalence and macro checks) when the session had to stop, so this run has no verdict for
+them, and the release run of release 2.1 (``--release``) was not started.
+
+CI on commit e60f3a2, in a clean clone with an empty HOME beside that run and two DRC runs, passed
+in 29 minutes, with the function checks of releases 1.1, 1.4, 2.0 and 2.1. The landing check now
+leaves out release 2.0's function checks, whose inputs are release 2.1's; it has not been timed
+since.
