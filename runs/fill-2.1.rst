@@ -227,7 +227,7 @@ same thread count on the same machine: release 1.4's final DEF MD5 ``1d28a30f...
 ``ecd4a207...``, and release 2.1's layout DEF ``2fbcd596...``, final DEF ``1cf39912...`` and filled GDS
 sha256 ``16a30095...``, so release 2.1's layout repeats in two builds. The five sign-offs of releases
 1.2 to 2.1 side by side were still running (each had passed its first checks, release 2.1's its
-frozen, equivalence and macro checks) when the session had to stop, so this run has no verdict for
+frozen, equivalence and macro checks) when the run was stopped, so this run has no verdict for
 them, and the release run of release 2.1 (``--release``) was not started.
 
 CI on commit e60f3a2, in a clean clone with an empty HOME beside that run and two DRC runs, passed
