@@ -20,8 +20,9 @@ releases build from one clean checkout:
   ``build/eco/spares/flow``, and its views in ``build/eco/spares/views``;
 - ``make metal metal-views`` then builds release 1.4 from release 1.3's final database, in
   ``build/metal/build/flow``, and its views in ``build/metal/build/views``;
-- ``make signoff`` builds all four and signs off release 1.4, and ``make signoff-all`` runs the
-  sign-off of each release, each with its own checks.
+- ``make signoff-all`` runs the sign-off of each release, each with its own checks, releases 2.0
+  and 2.1 included; ``make signoff`` builds what release 2.1 starts from and signs off release 2.1
+  (see *Release 2.1 in release 2.0's place*).
 
 The text views of release 1.1 are in ``views/``, those of release 1.2 in ``views-1.2/``, those of
 release 1.3 in ``views-1.3/`` and those of release 1.4 in ``views-1.4/``. The slow models of 1.1 and 1.2 differ by 2.3 ps at most, at
@@ -472,7 +473,10 @@ Release 2.1 in release 2.0's place
 
 Release 2.1 replaces release 2.0 as the 135 MHz block. It is the same grade laid out again, with the
 flow's timing on the sign-off's parasitic corners and its repairs run against its own metal fill, so
-that the block as it will be built, fill in, meets 7.407 ns at every corner.
+that the block as it will be built, fill in, meets 7.407 ns at every corner. ``make grade21
+grade21-views`` builds it in ``build/grade21/build/flow`` (the layout) and ``build/grade21/spares/flow``
+(with spares and fill), and its views in ``build/grade21/spares/views``. Its text views are in
+``views-2.1/``.
 
 What stays against releases 1.4 and 2.0:
 
