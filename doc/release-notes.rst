@@ -23,13 +23,15 @@ meets 7.407 ns with margin at every corner and in both modes. Release 1.4 stays 
 - None of the RTL candidates was taken (a copy of the slices' read capture, the SHIFT word per lane
   group, useful skew); the specification gives each one's reason.
 
-Release 2.1's sign-off: in the working build of commit b3d0343 (run ``signoff-2.1w``), ``make
-signoff-grade21`` with ``--record`` ended in SIGNOFF PASS (31 passed), the frozen check holding ports,
-pins, pin order, outline, TopVia1 and TopMetal1 to release 1.4's final DEF, and the flow's last timing
-agreed with the sign-off's within 10 ps for every class of registers (run record *fill-2.1*). The kit's
-extra DRC rules found no marker on its GDS (``drc_extra-2.1``), and the sign-off's density run failed
-only TopMetal2's minimum (``density-2.1``). The clean-checkout and release runs are in the README's
-status.
+Release 2.1 is signed off: in the clean-checkout build of commit 0d97252 (run ``closure-2.1b``),
+``make signoff-all`` passed releases 1.1 to 2.0 against their records, and release 2.1 recorded its
+figures with SIGNOFF PASS (31 passed), the same figures as the working build's run ``signoff-2.1w``.
+The release run ``release-2.1`` then ended in SIGNOFF PASS (32 passed, record 24 of 24). The frozen
+check held ports, pins, pin order, outline, TopVia1 and TopMetal1 to release 1.4's final DEF, and the
+flow's last timing agreed with the sign-off's within 10 ps for every class of registers (run record
+*fill-2.1*). The kit's extra DRC rules found no marker on its GDS (``drc_extra-2.1``), and the
+sign-off's density run failed only TopMetal2's minimum (``density-2.1``). The layout came out byte
+for byte in three builds at 8 threads. The figures below are those of ``release-2.1``.
 
 ====================================  ==================  ===============================
 figure                                goal or limit       release 2.1
@@ -47,7 +49,7 @@ spares                                768 and 240 ties    768 and 240 ties in 48
 full load, pen absent, quarter rate   --, 15%, 40%        22.67 mW, 4.3%, 32.3%
 flops behind clock gates              >= 90%              98.8% (48 spare flops)
 static IR drop                        <= 3%               0.084% (0.91 mV)
-mutants, first and control draw       85%, 70%            27 of 30, 17 of 20
+mutants, first and control draw       85%, 70%            28 of 30, 20 of 20
 pins and straps against 1.4 and 2.0   unchanged           unchanged (frozen check, pin
                                                           comparison)
 ====================================  ==================  ===============================

@@ -205,32 +205,86 @@ Hand-off views
 ``make grade21-pins`` found the same 237 pins in the same order, layers and rectangles in the
 abstracts of releases 1.4, 2.0 and 2.1, and rejected the abstract with ``fe_valid`` moved by 1 um.
 
+Late-changed nets on a list of their own
+----------------------------------------
+
+On this layout the ring repair found no ring and the tie route released no held net, so the fill
+check's list of late-changed nets is empty. Run ``late-nets-2.1`` gave the fill check of the
+clean-checkout build (``closure-2.1b``, below) lists of its own in place of the stages' lists, each in
+an output folder of its own, by ``FILL_TIMING`` and ``FILL_LATE_NETS`` on the make command line of the
+copy's fill timing target. The list ``net1580``, ``gen_lane\[4\].u_lane\/g_field\[0\].field_q\[5\]``
+(escaped as the DEF writes it) and ``spare_g00_low0`` gave, with the fill, worst over the four scenes
+(slow and fast, both modes):
+
+.. code-block:: text
+
+   net                                                stage                      setup_ns      hold_ns
+   net1580                                            late_probe                    0.297        1.871
+   gen_lane\[4\].u_lane\/g_field\[0\].field_q\[5\]    late_probe                    5.767        0.081
+   spare_g00_low0                                     late_probe                  untimed      untimed
+
+``net1580`` lies on the worst setup path with fill (SRAM read capture, +0.297 ns) and the register net
+on the worst hold path with fill (+0.081 ns), so both figures are the scenes' worst, and the tie net
+is written as untimed. A list with ``no_such_net`` stopped the check: "late net no_such_net ... is not
+in the design". No stage of release 2.1's flow has yet handed the check a non-empty list.
+
 Not run or open
 ---------------
 
-- The late-changed nets: the ring repair found no ring and the tie route released no held net on
-  this layout, so the fill check's list is empty. The listing has not been seen on a non-empty list
-  in release 2.1's flow.
 - The mutant verdicts move from run to run with the same inputs: 17 of 20 in the control draw in
-  ``signoff-2.1w``, 19 of 20 for release 2.1 and 18 of 20 for release 2.0 in CI on commit e60f3a2,
-  and 20 of 20 in release 2.0's release run; 27 or 28 of 30 in the first draw. The cause was not
-  traced.
+  ``signoff-2.1w``, 20 of 20 in ``closure-2.1b`` and ``release-2.1``, 19 of 20 for release 2.1 and 18
+  of 20 for release 2.0 in CI on commit e60f3a2, and 20 of 20 in release 2.0's release run; 27 or 28
+  of 30 in the first draw. The cause was not traced.
 
 Clean checkout
 --------------
 
-Run ``closure-2.1`` is a clean checkout of commit b3d0343 with an empty build folder, running ``make
+Run ``closure-2.1`` was a clean checkout of commit b3d0343 with an empty build folder, running ``make
 THREADS=8 SIGNOFF_SIDE_JOBS=3 GRADE21_SIGNOFF_FLAGS=--record signoff-all``. Release 1.1's sign-off
-passed (SIGNOFF PASS fretwork: 31 passed; not applicable: frozen, levels, faults). The layouts of
-releases 1.4, 2.0 and 2.1 came out byte for byte as in the working build, which was built at the
-same thread count on the same machine: release 1.4's final DEF MD5 ``1d28a30f...``, release 2.0's
-``ecd4a207...``, and release 2.1's layout DEF ``2fbcd596...``, final DEF ``1cf39912...`` and filled GDS
-sha256 ``16a30095...``, so release 2.1's layout repeats in two builds. The five sign-offs of releases
-1.2 to 2.1 side by side were still running (each had passed its first checks, release 2.1's its
-frozen, equivalence and macro checks) when the run was stopped, so this run has no verdict for
-them, and the release run of release 2.1 (``--release``) was not started.
+passed, and the layouts of releases 1.4, 2.0 and 2.1 came out byte for byte as in the working build,
+but the five sign-offs of releases 1.2 to 2.1 side by side had not ended when the run was stopped, so
+it has no verdict for them.
 
-CI on commit e60f3a2, in a clean clone with an empty HOME beside that run and two DRC runs, passed
-in 29 minutes, with the function checks of releases 1.1, 1.4, 2.0 and 2.1. The landing check now
-leaves out release 2.0's function checks, whose inputs are release 2.1's; it has not been timed
-since.
+Run ``closure-2.1b`` is the same command in a clean checkout of commit 0d97252 with an empty build
+folder, on the build machine after its cache had been emptied. It took 96 minutes (16:09 to 17:45
+UTC by the machine's clock), of which about 45 for the five sign-offs side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS fretwork: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fretwork-eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fretwork-metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fretwork-135: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fretwork-spares: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fretwork-21: 31 passed; not applicable: levels, faults, record
+
+Release 2.1's record run wrote the same 22 figures as the committed rows of ``signoff-2.1w``
+(``runs/signoff.csv`` unchanged), with setup +0.370 ns, hold +0.075 ns (fast) and +0.173 ns (slow),
+power 31.81 mW, drop 0.084% and 59.73% utilization; mutants 27 of 30 and 20 of 20. The layouts came
+out byte for byte as in the working build and in ``closure-2.1``: release 1.4's final DEF MD5
+``1d28a30f...``, release 2.0's ``ecd4a207...``, release 2.1's layout DEF ``2fbcd596...``, final DEF
+``1cf39912...`` and filled GDS sha256 ``16a30095...``. Release 2.1's layout so repeats in three builds at
+8 threads.
+
+Run ``release-2.1`` is ``make -o build/eco/src/patched -o build/metal/src/patched -o
+build/grade/src/patched -o build/grade21/src/patched THREADS=8 GRADE21_SIGNOFF_FLAGS=--release
+signoff-grade21`` in the same build, in 11 minutes alone on the machine:
+
+.. code-block:: text
+
+   PASS  rebuilt      26 of 26 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        8 of 8 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS fretwork-21: 32 passed; not applicable: levels, faults
+
+Its figures equal the record run's, but for the mutants: 28 of 30 (survivors 5 and 14) and 20 of 20.
+The kit's extra rules, which the release run leaves out at this size, are run ``drc_extra-2.1`` on the
+same GDS. The correlation check after it gave the table above again, and its bad input failed as it
+must.
+
+CI on commit 0d97252, a clean clone with an empty HOME on the idle machine before ``closure-2.1b``
+started, passed in 9 minutes 40 seconds, with the function checks of releases 1.1, 1.4 and 2.1.

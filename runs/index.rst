@@ -89,6 +89,10 @@ layout-2.1b          fill and spares    +0.371      0      +0.163 / +0.075   1  
 signoff-2.1w         full sign-off      +0.370      0      +0.173 / +0.075   n/a       0      2.85, 59.7%
 density-2.1          DRC, density       --          --     --                --        1      2.85, 59.7%
 drc_extra-2.1        DRC, extra rules   --          --     --                --        0      2.85, 59.7%
+closure-2.1          full sign-offs     --          --     --                n/a       --     2.85, 59.7%
+closure-2.1b         full sign-off      +0.370      0      +0.173 / +0.075   n/a       0      2.85, 59.7%
+release-2.1          release sign-off   +0.370      0      +0.173 / +0.075   n/a       0      2.85, 59.7%
+late-nets-2.1        timed with fill    +0.297      0      +0.156 / +0.081   n/a       n/a    2.85, 59.7%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -126,4 +130,5 @@ Records:
   release-2.0, drc_extra-2.0, density-2.0)
 - ``fill-2.1.rst``: release 2.1, the grade timed on the sign-off's parasitics and repaired with its
   fill: what ran before the review, the layouts, the fill timing, the correlation and the sign-off
-  runs (correlate-2.0, trial-2.1, layout-2.1a, layout-2.1b, signoff-2.1w, density-2.1, drc_extra-2.1)
+  runs (correlate-2.0, trial-2.1, layout-2.1a, layout-2.1b, signoff-2.1w, density-2.1, drc_extra-2.1,
+  late-nets-2.1, closure-2.1, closure-2.1b, release-2.1)
