@@ -234,7 +234,12 @@ Not run or open
 - The mutant verdicts move from run to run with the same inputs: 17 of 20 in the control draw in
   ``signoff-2.1w``, 20 of 20 in ``closure-2.1b`` and ``release-2.1``, 19 of 20 for release 2.1 and 18
   of 20 for release 2.0 in CI on commit e60f3a2, and 20 of 20 in release 2.0's release run; 27 or 28
-  of 30 in the first draw. The cause was not traced.
+  of 30 in the first draw. In ``release-2.1`` and in CI on commit 11499ed, mutants 27, 93, 103 and
+  104 were proved equivalent and replaced by new draws (``mutants/mutants.csv``: verdict
+  "equivalent"; mutant 27's proof took 3.77 and 4.25 s of the proof tool's time), where the runs
+  that kept them as survivors had no such proof. The sign-off keeps a mutant still undecided after
+  its time limit as a survivor, so the likely cause is a proof that ends within the limit in one run
+  and not in another; the logs of those runs were not kept, so it is not shown.
 
 Clean checkout
 --------------
@@ -287,4 +292,6 @@ same GDS. The correlation check after it gave the table above again, and its bad
 must.
 
 CI on commit 0d97252, a clean clone with an empty HOME on the idle machine before ``closure-2.1b``
-started, passed in 9 minutes 40 seconds, with the function checks of releases 1.1, 1.4 and 2.1.
+started, passed in 9 minutes 40 seconds, with the function checks of releases 1.1, 1.4 and 2.1. CI
+on commit 11499ed, the same way after ``release-2.1``, passed in 10 minutes 5 seconds (mutants of
+release 2.1: 28 of 30 and 20 of 20).
