@@ -147,3 +147,20 @@ $(CHECKS)/crossing_renamed/rejected: $(NETLIST) $(FLOW_COMMON) tests/cases/cross
 	grep "crossing bound 'handshakes from pclk to clk' finds no pins" $(@D)/open.log
 	rm $(@D)/fretwork.v
 	touch $@
+
+# RELOAD CASE BEFORE THE REPAIR (poppy)
+# Release 2.2's bench on release 2.1's RTL, from release 2.2's copy so that the bench finds its data, must fail its
+# reset run at the pairs of core resets that wipe the reloaded set.
+RELOAD_BEFORE := $(BUILD)/grade22/reload-before
+.PHONY: test-reload-case
+test-reload-case: $(RELOAD_BEFORE)/reset.rejected
+
+$(RELOAD_BEFORE)/reset.rejected: $(BUILD)/grade21/design.json $(BUILD)/grade22/design.json
+	mkdir -p $(@D)
+	sed 's|^|$(abspath $(BUILD)/grade21/src)/|' $(BUILD)/grade21/src/rtl/files.f > $(@D)/files.f
+	cd $(BUILD)/grade22/src && $(SIMULATOR) $(CELL_MODELS) -f $(abspath $(@D))/files.f \
+	  tb/fretwork_model_pkg.sv tb/fretwork_pen_pkg.sv tb/fretwork_tb.sv --top fretwork_tb +test=reset +seed=4 \
+	  +period_ns=7.407 > $(abspath $(@D))/reset.log 2>&1; true
+	grep "^BENCH FAIL$$" $(@D)/reset.log
+	grep -m2 "reset pairs missed, clean set, first reset of" $(@D)/reset.log
+	touch $@
