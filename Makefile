@@ -31,6 +31,8 @@ include mk/density.mk
 include mk/metal.mk
 include mk/grade.mk
 include mk/grade21.mk
+include mk/grade22.mk
+include mk/block15.mk
 
 # STAGES
 synth: $(NETLIST)
@@ -342,12 +344,11 @@ signoff-early: $(FLOW_DIR)/ci/checked
 
 # The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
 # global placement with its checks and the equivalence proof, the floorplan and scan targets, the crossing bounds'
-# bad input and the early constraint check, then the function checks of the second patched copy, release 1.4,
-# which holds the patches of release 1.2 as well, and of release 2.1, with the grade's run list. Release 2.0's
-# function checks read the same RTL, bench, model and run list as release 2.1's (its patches change the flow and
-# the checks' inputs only), so make grade-function runs them outside the landing check.
+# bad input and the early constraint check, then the function checks of releases 2.2 and 1.5, whose copies hold
+# every patch from release 1.2 on, with each grade's run list. The function checks of releases 1.4, 2.0 and 2.1
+# (make metal-function, grade-function and grade21-function) run outside the landing check.
 ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early \
-  metal-function grade21-function
+  grade22-function block15-function
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.
@@ -379,15 +380,22 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-# make signoff signs off the newest release, 2.1, and builds what it starts from and what its drop-in check compares
-# with. make signoff-all runs every release's sign-off on one build: release 1.1 first, then 1.2, 1.3, 1.4, 2.0 and
-# 2.1 side by side, once their layouts are built, since their views, checks and reports then lie in separate
-# folders. ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and GRADE21_SIGNOFF_FLAGS
+# make signoff signs off the newest releases, 2.2 and 1.5, side by side, and builds what their drop-in checks compare
+# with (release 1.4's layout, from release 1.1's on). make signoff-all runs every release's sign-off on one build:
+# release 1.1 first, then 1.2, 1.3, 1.4, 2.0 and 2.1 side by side, once their layouts are built, since their views,
+# checks and reports then lie in separate folders, and then 2.2 and 1.5. ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS,
+# METAL_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, GRADE21_SIGNOFF_FLAGS, GRADE22_SIGNOFF_FLAGS and BLOCK15_SIGNOFF_FLAGS
 # set the runs apart.
-.PHONY: signoff signoff-all signoff-base
-signoff: signoff-grade21
-
+.PHONY: signoff signoff-all signoff-base signoff-repaired
 SIGNOFF_SIDE_JOBS ?= 3
+signoff: signoff-repaired
+
+signoff-repaired:
+	$(MAKE) metal grade22 block15
+	$(MAKE) signoff-grade22 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & grade22=$$!; \
+	  $(MAKE) signoff-block15 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); block15=$$?; \
+	  wait $$grade22 && test $$block15 -eq 0
+
 signoff-all:
 	$(MAKE) signoff-base
 	$(MAKE) metal grade grade21
@@ -397,6 +405,7 @@ signoff-all:
 	  $(MAKE) signoff-grade SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & grade=$$!; \
 	  $(MAKE) signoff-grade21 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); grade21=$$?; \
 	  wait $$eco && wait $$spares && wait $$metal && wait $$grade && test $$grade21 -eq 0
+	$(MAKE) signoff-repaired
 
 signoff-base: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork

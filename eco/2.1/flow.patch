@@ -9,7 +9,7 @@
  VIEW_CONSTRAINTS := $(addprefix $(VIEWS)/constraints/,$(notdir $(CONSTRAINTS)))
  MODEL_CONSTRAINTS := $(BUILD)/model_constraints
  
-@@ -95,7 +95,7 @@
+@@ -97,7 +97,7 @@
  	cp $(CONSTRAINTS) $(MODEL_CONSTRAINTS)/
  	sed -i '/set_driving_cell/d' $(MODEL_CONSTRAINTS)/*.sdc
  $(VIEW_MODELS): $(FLOW_DIR)/15_fill.odb $(FLOW_DIR)/final.spef $(MODEL_CONSTRAINTS)/func.sdc \
