@@ -109,3 +109,8 @@
      ]
    },
    "spec": "doc/specification.rst",
+--- a/tests/cases/fill_timing_fast_clock.sed
++++ b/tests/cases/fill_timing_fast_clock.sed
+@@ -1 +1 @@
+-s/^create_clock -name clk -period 7.407 /create_clock -name clk -period 3.407 /
++s/^create_clock -name clk -period 8.695 /create_clock -name clk -period 3.407 /
