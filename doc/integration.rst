@@ -284,6 +284,17 @@ Arcs are read at 0.15 ns input slew and at the constraints' output loads (20 fF,
 layout of release 1.1, with the earliest tree delay in place of the mean, the hold of ``fe_valid``
 would miss by 0.107 ns at the fast corner, although it holds by 0.206 ns from the mean.
 
+Crosstalk
+---------
+
+The block is neither repaired nor analysed for crosstalk. The layout repair turns the router's noise
+cures off for every net, and with them off the router also drops the cures that it would otherwise
+make on reset nets, on inputs of hard blocks and on wires over hard blocks. So the reset trees, the
+SRAM inputs in the channels beside the SRAM columns and the wires over the SRAMs have no noise
+repair, and neither the flow's timing nor the sign-off analyses crosstalk noise or delay. No limit
+of the block asks for it. A chip that needs the check must run it on the block's DEF or SPEF with
+its own wires around the block.
+
 Test
 ----
 

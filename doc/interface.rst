@@ -42,6 +42,9 @@ scan_out      out  8      both     scan chain outputs (chain 7 is the ``pclk`` c
 In functional operation ``test_mode`` and ``scan_en`` are held low. All outputs are driven from
 flip-flops, apart from ``scan_out``, which comes from the last flop of each chain.
 
+``pclk`` may stop between APB transfers. The core runs on without it, and the reload after a core
+reset waits for it.
+
 Front-end stream
 ----------------
 
@@ -107,7 +110,7 @@ frame_error     ``first`` is set on a beat other than the burst's first (the bea
 
 A window that a burst leaves unfinished is discarded. Its image words, and those of every window
 that the burst never reached, keep their earlier contents. In the report of a burst with
-``frame_error`` set, only the word marker, the burst number and the ``slot_error`` and
+``frame_error`` set, only bit 63 of each word, the burst number and the ``slot_error`` and
 ``frame_error`` flags are defined.
 
 After a missing ``last`` the front end usually goes on sending. Those beats find no open burst and
@@ -200,7 +203,7 @@ APB registers
 
 The slave follows APB with ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
 ``pready`` and ``pslverr``. ``paddr[1:0]`` is ignored. Accesses complete with no wait state,
-apart from a read of ``STATUS`` and an access in the first three ``pclk`` cycles after an APB reset,
+apart from a read of ``STATUS`` and an access in the first four ``pclk`` cycles after an APB reset,
 which waits for the delayed clear of the shadow set. An access is decided in its setup phase, and a
 write takes effect at the end of that cycle. An error response changes nothing, and a read with an
 error returns zero.
@@ -211,20 +214,23 @@ address  register     access  fields
 0x000    TIP_TUNE     RW      [31:0] tip tuning word, reset 0
 0x004    RING_TUNE    RW      [31:0] ring tuning word, reset 0
 0x008    CONFIG       RW      [10:0] WINDOW, reset 16; [20:16] SHIFT, reset 4; [24] ENABLE,
-                              reset 0; other bits read 0
+                              reset 0
 0x00C    COMMIT       RW      write 1 to [0] to request a commit; read [0] PENDING, [1] CLEAN
 0x010    STATUS       RO      core status, taken by snapshot
 0x014    EVENTS       RW1C    [0] CORE_RESET, [1] RELOAD_NEEDED
 0x018    ID           RO      [7:0] ``LANES``, [15:8] G, [19:16] REVISION
 =======  ===========  ======  ============================================================
 
+Bits that the tables do not list read 0.
+
 ``TIP_TUNE``, ``RING_TUNE`` and ``CONFIG`` form the shadow set. A write to one of them ends with
 ``pslverr`` when a commit is pending, or, for ``CONFIG``, when WINDOW lies outside 4 to 1024 or
 SHIFT above 16. A tuning word adds to its phase accumulator once per accepted beat, so a tone of
 frequency f at a beat rate of 115 MHz needs a tuning word of round(f / 115 MHz * 2^32).
 
-``COMMIT.CLEAN`` is 1 while the shadow set equals the last set whose commit completed. It clears
-on every accepted write to the shadow set and on an APB reset, and sets when a commit completes.
+``COMMIT.CLEAN`` is 1 while no write to the shadow set has been accepted since the last commit
+completed, and an APB reset clears it. It sets, and ``EVENTS.RELOAD_NEEDED`` clears, when the core's
+acknowledge of the copy arrives, two or three ``pclk`` cycles before ``PENDING`` clears.
 A write of 1 to ``COMMIT[0]`` while ``PENDING`` is 1 ends with ``pslverr``. A write of 0 does
 nothing. Writes to ``STATUS`` and ``ID``, and any access to an address not listed, end with
 ``pslverr``.
@@ -250,8 +256,10 @@ bits     name            meaning
 read 0 in earlier releases. A report with ``frame_error`` carries no defined ``check_ok``, so
 ``CHECK_ERROR`` after such a report is undefined too.
 
-A read of ``STATUS`` asks the core for a snapshot and completes, a few ``pclk`` cycles later, when
-the snapshot arrives. A snapshot is a copy of the fields taken in one ``clk`` cycle.
+A read of ``STATUS`` asks the core for a snapshot and completes when the snapshot arrives, with at
+most four wait states. When fewer than two idle ``pclk`` cycles separate it from the previous
+``STATUS`` read, it waits up to six, because the previous request must be withdrawn first. A
+snapshot is a copy of the fields taken in one ``clk`` cycle.
 
 Commit
 ~~~~~~
@@ -259,8 +267,10 @@ Commit
 Software writes the shadow set and then writes 1 to ``COMMIT[0]``. ``PENDING`` reads 1 from that
 write until the core has copied the shadow set into its active set and the handshake has closed.
 The core applies a commit only while no burst is open and after the previous burst's last window
-has been written. It then holds ``fe_ready`` low for at least one cycle and copies the whole set
-in one cycle. A burst therefore runs from its first beat to its last on one active set.
+has been written. It then holds ``fe_ready`` low for two cycles and copies the whole set in one
+cycle. A burst therefore runs from its first beat to its last on one active set. A commit that the
+core can apply at once clears ``PENDING`` at most seven ``pclk`` cycles after its write takes
+effect.
 
 Cases where requests meet:
 
@@ -291,14 +301,15 @@ Core reset (``rst_n`` alone):
   stays low until the next report, whose first word has bit 63 set, so the MCU can find the report
   boundary again.
 - The APB side sees the core's reset, however short, through its own synchronizers. It sets
-  ``EVENTS.CORE_RESET``. If ``COMMIT.CLEAN`` is 1, it raises a commit by itself, so the last
-  committed set is reloaded. Otherwise it sets ``EVENTS.RELOAD_NEEDED``, and the core stays
-  without an active set until software commits. A commit that was pending at the reset stays
-  pending and is served after it. A core reset leaves the commit handshake as it stands, so a copy
-  that the core made before the reset completes its commit, and the reload follows once that
-  handshake has closed. The automatic reload counts as a pending commit, so
-  ``COMMIT.PENDING`` reads 1 and writes to the shadow set and to ``COMMIT`` end with ``pslverr``
-  until it completes, which is after the core leaves reset.
+  ``EVENTS.CORE_RESET`` at the third ``pclk`` edge after ``rst_n`` falls. If ``COMMIT.CLEAN`` is 1,
+  it raises a commit by itself at the same edge, which ``COMMIT.PENDING`` shows, and passes it to
+  the core one edge later, so the last committed set is reloaded. Otherwise it sets
+  ``EVENTS.RELOAD_NEEDED``, and the core stays without an active set until software commits. A
+  commit that was pending at the reset stays pending and is served after it. A core reset leaves the
+  commit handshake as it stands, so a copy that the core made before the reset completes its commit,
+  and the reload follows once that handshake has closed. The automatic reload counts as a pending
+  commit, so ``COMMIT.PENDING`` reads 1 and writes to the shadow set and writes of 1 to
+  ``COMMIT[0]`` end with ``pslverr`` until it completes, which is after the core leaves reset.
 - While the APB side sees the core in reset, a read of ``STATUS`` ends at once with ``pslverr``.
   The other registers work as usual.
 - The front end may go on sending a burst that the reset cut. Its beats are dropped as stray beats
@@ -311,13 +322,17 @@ APB reset (``presetn`` alone):
   its copy of the unchanged shadow set; otherwise it makes none. Which of the two happens is free,
   but the active set is never a mix of old and new values.
 - The core's active set, an open burst and the report stream are not affected.
+- A core reset that ends before ``presetn`` is released is not reported and may lose its reload,
+  so after an APB reset software reads ``STATUS.LOADED`` and, when it reads 0, writes the shadow
+  set again and commits it.
 - The slave completes no transfer while in reset. The first access after the release completes
   normally.
 
-``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when a commit completes.
-After an APB reset the slave takes the core to be running. If ``rst_n`` is still low when
-``presetn`` is released, as at power-up, that counts as a core reset, so ``EVENTS`` reads 3 until
-software clears it.
+``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when ``COMMIT.CLEAN``
+sets. After an APB reset the slave takes the core to be running. If ``rst_n`` is still low one
+``pclk`` cycle after ``presetn`` is released, as at power-up, that counts as a core reset, so
+``EVENTS`` reads 3 until software clears it. If ``rst_n`` rises within that cycle, ``EVENTS`` reads
+0 or 3.
 
 Test mode
 ---------

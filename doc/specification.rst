@@ -49,7 +49,7 @@ Mixing and results
 ~~~~~~~~~~~~~~~~~~
 
 For each line and each window the lane forms four 32-bit sums over the window's W samples s of its
-line, with c and n the references of each sample's beat:
+line, with c the cosine and n the sine reference of each sample's beat:
 
 - tip I = sum of s * c_tip, tip Q = sum of s * n_tip;
 - ring I = sum of s * c_ring, ring Q = sum of s * n_ring.
@@ -58,8 +58,8 @@ A product is at most 8192 * 255, below 2^21, so 1024 of them fit in 32 bits. At 
 window each sum A is reduced with the active shift S:
 
 - R = A when S is 0, else R = (A + 2^(S - 1)) >>> S, formed without overflow;
-- the result is R clipped to -32768 to 32767. A clipped result sets the burst's ``saturated``
-  flag.
+- the result is R clipped to -32768 to 32767. A clipped result of a line up to 95 sets the
+  burst's ``saturated`` flag.
 
 Image
 ~~~~~
