@@ -37,15 +37,15 @@ set shadow [registers_named {u_apb_regs/(tip_tune|ring_tune|window|shift|enable)
 set active [registers_named {u_apb_regs/cfg_(enable|window|shift|tip_tune|ring_tune)}]
 set requests [registers_named {u_apb_regs/(commit|status)_request_q}]
 set core_stages [registers_named {u_apb_regs/u_sync_(commit|status)_request/stage1_q}]
-set acknowledges [registers_named {u_apb_regs/(commit|status)_ack_q}]
-set apb_stages [registers_named {u_apb_regs/u_sync_(commit|status)_ack/stage1_q}]
+set levels [registers_named {u_apb_regs/((commit|status)_ack_q|cfg_loaded)}]
+set apb_stages [registers_named {u_apb_regs/u_sync_(commit_ack|status_ack|loaded)/stage1_q}]
 set snapshot [registers_named {u_apb_regs/snapshot_q}]
 set read_data [registers_named {u_apb_regs/prdata_q}]
 
 set classes [list \
   "shadow set into the active set" $shadow $active \
   "requests into their clk synchronizers" $requests $core_stages \
-  "acknowledges into their pclk synchronizers" $acknowledges $apb_stages \
+  "clk levels into their pclk synchronizers" $levels $apb_stages \
   "snapshot into the read data" $snapshot $read_data]
 
 set report [open $::env(HOLD_OUT) w]

@@ -1,8 +1,9 @@
 # RELEASE 2.2, THE 135 MHz GRADE WITH THE COMMIT HANDSHAKE REPAIRED
 # Release 2.1's sources and settings with the patches of eco/2.2: the APB slave's handshake repairs, the bench's
 # case for a second core reset during the reload, the crossings' hold timed in shift mode with both resets held
-# there, the crossing bounds' bad input with the new synchronizer, and two flow comments. The copy's make runs the
-# whole flow from synthesis, then places and ties the spares and draws the fill, as release 2.1 does.
+# there, the view check's reading of the new constraint lines, the spare-in-chain case on the new layout, and two
+# flow comments. The copy's make runs the whole flow from synthesis, then places and ties the spares and draws the
+# fill, as release 2.1 does.
 GRADE22_DIR := $(BUILD)/grade22
 GRADE22_SRC := $(GRADE22_DIR)/src
 REPAIR_PATCHES := eco/2.2/rtl.patch eco/2.2/bench.patch eco/2.2/constraints.patch eco/2.2/flow.patch \

@@ -44,8 +44,8 @@ input_ns = [0.0, 10.0]
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_request_q", "u_apb_regs.commit_ack_q", "u_apb_regs.status_request_q", "u_apb_regs.status_ack_q"]
-reason = "four-phase request and acknowledge levels of the commit and status handshakes"
+from = ["u_apb_regs.commit_request_q", "u_apb_regs.commit_ack_q", "u_apb_regs.status_request_q", "u_apb_regs.status_ack_q", "u_apb_regs.cfg_loaded"]
+reason = "four-phase request and acknowledge levels of the commit and status handshakes, and the level that shows the APB side whether the core holds an active set"
 
 [[crossing]]
 scheme = "qualified"
@@ -69,16 +69,9 @@ reason = "the core reset is released through a reset synchronizer on clk, and se
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_regs.u_reset_sync_apb.stage1_q", "u_apb_regs.u_reset_sync_apb.stage2_q"]
+to = ["u_apb_regs.u_reset_sync_apb.stage1_q", "u_apb_regs.u_reset_sync_apb.stage2_q", "u_apb_regs.u_reset_sync_handshake.stage1_q", "u_apb_regs.u_reset_sync_handshake.stage2_q"]
 modes = ["func"]
-reason = "the APB reset is released through a reset synchronizer on pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["presetn"]
-to = ["u_apb_regs.u_sync_apb_reset.stage1_q"]
-modes = ["func"]
-reason = "the APB reset reaches the core half of the commit handshake as a level through a two-flop synchronizer on clk, which clears the handshake at a clk edge"
+reason = "the APB reset is released through a reset synchronizer on pclk, and through one on clk that clears only the first stage of the request synchronizer and the acknowledge, so the core's logic sees the withdrawn request at a clk edge"
 
 # STRUCTURE
 [[allow]]

@@ -61,18 +61,24 @@
  # Functional mode: clock gates follow their own enables and the reset synchronizers drive the resets.
 --- a/constraints/resets.sdc
 +++ b/constraints/resets.sdc
-@@ -6,8 +6,9 @@
+@@ -1,13 +1,13 @@
+ # CORE RESET
+-# rst_n is asynchronous. It reaches the clears of the core reset synchronizer, of the synchronizer that shows the core
+-# reset to the APB side, and of every register through the test bypass, so only its wire delay is bounded.
++# rst_n is asynchronous. It reaches the clears of the core reset synchronizer and of the synchronizer that shows the
++# core reset to the APB side, so only its wire delay is bounded.
+ set_max_delay -ignore_clock_latency 7.407 -from [get_ports rst_n]
+ # Release is retimed by the reset synchronizers, so the asynchronous reset has no hold requirement.
  set_false_path -hold -from [get_ports rst_n]
  
  # APB RESET
 -# presetn is asynchronous and reaches the clears of the APB reset synchronizers on pclk and on clk and, through the
 -# test bypass, of the APB registers and the core half of the commit handshake, so only its wire delay is bounded.
-+# presetn is asynchronous and reaches the clears of the APB reset synchronizer on pclk and the first stage of its
-+# synchronizer on clk, which clears the core half of the commit handshake at a clk edge, so only its wire delay is
-+# bounded.
++# presetn is asynchronous and reaches the clears of the APB reset synchronizers on pclk and on clk, so only its wire
++# delay is bounded.
  set_max_delay -ignore_clock_latency 7.407 -from [get_ports presetn]
 -# Release is retimed by the APB reset synchronizer, so the asynchronous reset has no hold requirement.
-+# Release is retimed by the synchronizers, so the asynchronous reset has no hold requirement.
++# Release is retimed by the APB reset synchronizers, so the asynchronous reset has no hold requirement.
  set_false_path -hold -from [get_ports presetn]
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
