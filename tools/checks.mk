@@ -117,7 +117,9 @@ $(BENCH_RANDOM)/%.passed: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) design.jso
 	grep "bursts closed" $(@D)/$*.log
 	touch $@
 
-# The bench with both resets low from the start must fail the registers run from the same power-up state.
+# The bench with both resets low from the start must fail the registers run from the same power-up state. The
+# first error that the unreset state shows depends on the netlist's flops, so a release may name its own.
+LOW_START_ERROR ?= ERROR fe_ready high while no set has been committed
 test-bench-random: $(CHECKS)/bench_random_low_start/registers.rejected
 
 $(CHECKS)/bench_random_low_start/%.rejected: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) design.json \
@@ -129,7 +131,7 @@ $(CHECKS)/bench_random_low_start/%.rejected: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_
 	  $(patsubst tb/fretwork_tb.sv,$(@D)/fretwork_tb.sv,$(BENCH_SOURCES)) --top fretwork_tb \
 	  $(RANDOM_START) $$plusargs > $(@D)/$*.log 2>&1 && grep -q "^BENCH PASS$$" $(@D)/$*.log; test $$? -eq 1
 	grep "^BENCH FAIL$$" $(@D)/$*.log
-	grep -m1 "ERROR fe_ready high while no set has been committed" $(@D)/$*.log
+	grep -m1 "$(LOW_START_ERROR)" $(@D)/$*.log
 	touch $@
 
 # CROSSING BOUNDS (laypnr)
