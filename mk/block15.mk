@@ -26,7 +26,9 @@ block15-function: $(BLOCK15_DIR)/design.json
 # and draws its own fill on that layout with its own constraints. Its make must never remake release 2.2's netlist,
 # which it finds through SYNTH_DIR, so that file is held.
 BLOCK15_BUILD := $(BLOCK15_DIR)/spares
-BLOCK15_SETTINGS = PIN_ABSTRACT=$(abspath $(GRADE_PIN_ABSTRACT)) SYNTH_AIM=$(GRADE_SYNTH_AIM) THREADS=$(THREADS)
+# The repaired slave's first error from the random power-up state, as for release 2.2.
+BLOCK15_SETTINGS = PIN_ABSTRACT=$(abspath $(GRADE_PIN_ABSTRACT)) SYNTH_AIM=$(GRADE_SYNTH_AIM) THREADS=$(THREADS) \
+  LOW_START_ERROR="ERROR register 010 reads 00005000, expected 00000000"
 BLOCK15_MAKE = $(MAKE) -C $(BLOCK15_SRC) BUILD=../spares SYNTH_DIR=$(abspath $(GRADE22_LAYOUT)/synth) \
   -o $(abspath $(GRADE22_LAYOUT)/synth/fretwork.v) SPARE_START=$(abspath $(GRADE22_LAYOUT)/flow) $(BLOCK15_SETTINGS)
 BLOCK15_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)

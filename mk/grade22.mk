@@ -28,7 +28,10 @@ grade22-function: $(GRADE22_DIR)/design.json
 # GRADE BUILD
 GRADE22_LAYOUT := $(GRADE22_DIR)/build
 GRADE22_BUILD := $(GRADE22_DIR)/spares
-GRADE22_SETTINGS = PIN_ABSTRACT=$(abspath $(GRADE_PIN_ABSTRACT)) SYNTH_AIM=$(GRADE_SYNTH_AIM) THREADS=$(THREADS)
+# From the same random power-up state without a reset edge, the repaired slave first shows STATUS flags that no
+# burst set.
+GRADE22_SETTINGS = PIN_ABSTRACT=$(abspath $(GRADE_PIN_ABSTRACT)) SYNTH_AIM=$(GRADE_SYNTH_AIM) THREADS=$(THREADS) \
+  LOW_START_ERROR="ERROR register 010 reads 00005000, expected 00000000"
 GRADE22_LAYOUT_MAKE = $(MAKE) -C $(GRADE22_SRC) BUILD=../build $(GRADE22_SETTINGS)
 GRADE22_MAKE = $(MAKE) -C $(GRADE22_SRC) BUILD=../spares SYNTH_DIR=../build/synth \
   SPARE_START=$(abspath $(GRADE22_LAYOUT)/flow) $(GRADE22_SETTINGS)
