@@ -16,15 +16,16 @@
      if (presetn === 1'b1)
        apb_reset_edges = 0;
      if (presetn !== 1'b1) begin
-@@ -1359,6 +1361,7 @@
+@@ -1359,6 +1361,8 @@
      watch_cut_commits();
      reset_after_copy();
      cut_ring_bursts();
 +    reset_during_reload();
++    single_resets();
    endtask
  
    // A core reset lands at a different clk edge of each STATUS read, from its setup phase to past its end.
-@@ -1627,6 +1630,202 @@
+@@ -1627,6 +1631,299 @@
      check_quiet_status();
    endtask
  
@@ -45,9 +46,9 @@
 +    end
 +  endtask
 +
-+  // Called at a clk edge. The first reset covers whole clk cycles, and the second, one cycle long, falls
-+  // offset after the first release.
-+  task automatic reset_pair(int first_cycles, realtime offset);
++  // Called at a clk edge. The first reset covers whole clk cycles, and the second falls offset after the first
++  // release.
++  task automatic reset_pair(int first_cycles, int second_cycles, realtime offset);
 +    #(clk_half / 3.0);
 +    rst_n = 1'b0;
 +    repeat (first_cycles) @(posedge clk);
@@ -55,7 +56,7 @@
 +    rst_n = 1'b1;
 +    #(offset);
 +    rst_n = 1'b0;
-+    #(2.0 * clk_half);
++    #(2.0 * clk_half * second_cycles);
 +    rst_n = 1'b1;
 +  endtask
 +
@@ -82,8 +83,8 @@
 +
 +  // One reset pair. The case starts from the committed set, so that a failed case leaves the next one
 +  // intact, and ends with EVENTS cleared.
-+  task automatic reload_case(int variant, config_t set, config_t next_set, int first_cycles, int step,
-+                             int number, output bit passed);
++  task automatic reload_case(int variant, config_t set, config_t next_set, int first_cycles, int second_cycles,
++                             int step, int number, output bit passed);
 +    string       names [3] = '{"clean set", "shadow set written", "commit pending"};
 +    string       label;
 +    realtime     offset;
@@ -97,8 +98,8 @@
 +    int          errors_before;
 +    errors_before = errors;
 +    offset = step * clk_half / 2.0;
-+    label = $sformatf("second reset %.2f ns after a first reset of %0d cycles, %s", offset, first_cycles,
-+                      names[variant]);
++    label = $sformatf("%0d-cycle second reset %.2f ns after a first reset of %0d cycles, %s", second_cycles, offset,
++                      first_cycles, names[variant]);
 +
 +    // Committed set
 +    if (shadow != set)
@@ -128,7 +129,7 @@
 +            wait (psel === 1'b1);
 +            @(posedge pclk);
 +            @(posedge clk);
-+            reset_pair(first_cycles, offset);
++            reset_pair(first_cycles, second_cycles, offset);
 +          end
 +        join
 +      end
@@ -136,11 +137,11 @@
 +        shadow.tip_tune = set.tip_tune ^ 32'h0100_0000;
 +        apb_write(TIP_TUNE_ADDRESS, shadow.tip_tune);
 +        wait_pclk_phase(real'((number * 7) % 20));
-+        reset_pair(first_cycles, offset);
++        reset_pair(first_cycles, second_cycles, offset);
 +      end
 +      default: begin
 +        wait_pclk_phase(real'((number * 7) % 20));
-+        reset_pair(first_cycles, offset);
++        reset_pair(first_cycles, second_cycles, offset);
 +      end
 +    endcase
 +
@@ -165,20 +166,24 @@
 +    passed = (errors == errors_before);
 +  endtask
 +
-+  // Pairs at quarter-cycle steps from 1 to steps, with the missed offsets listed whatever the error count,
-+  // because fail stops printing after 40. A pending commit goes from set to other and back on alternate steps.
-+  task automatic sweep_pairs(int variant, int first_cycles, int steps, config_t set, config_t other, string what,
-+                             inout int number);
++  // Pairs at offsets from stride to steps quarter cycles, stride apart, with the missed offsets listed whatever
++  // the error count, because fail stops printing after 40. A pending commit goes from set to other and back on
++  // alternate steps.
++  task automatic sweep_pairs(int variant, int first_cycles, int second_cycles, int steps, int stride, config_t set,
++                             config_t other, string what, inout int number);
 +    string offsets;
 +    int    misses;
++    int    cases;
 +    bit    passed;
 +    offsets = "";
 +    misses = 0;
-+    for (int step = 1; step <= steps; step++) begin
++    cases = 0;
++    for (int step = stride; step <= steps; step += stride) begin
 +      if (variant == RELOAD_PENDING && step % 2 == 0)
-+        reload_case(variant, other, set, first_cycles, step, number, passed);
++        reload_case(variant, other, set, first_cycles, second_cycles, step, number, passed);
 +      else
-+        reload_case(variant, set, other, first_cycles, step, number, passed);
++        reload_case(variant, set, other, first_cycles, second_cycles, step, number, passed);
++      cases++;
 +      number++;
 +      if (!passed) begin
 +        misses++;
@@ -186,17 +191,18 @@
 +      end
 +    end
 +    if (misses > 0) begin
-+      note($sformatf("reset pairs missed, %s, first reset of %0d cycles, %0d of %0d, at offsets (ns):%s", what,
-+                     first_cycles, misses, steps, offsets));
-+      fail($sformatf("reset pairs missed, %s, first reset of %0d cycles, %0d of %0d", what, first_cycles, misses,
-+                     steps));
++      note($sformatf("reset pairs missed, %s, first reset of %0d cycles, second of %0d, %0d of %0d, at offsets (ns):%s",
++                     what, first_cycles, second_cycles, misses, cases, offsets));
++      fail($sformatf("reset pairs missed, %s, first reset of %0d cycles, second of %0d, %0d of %0d", what,
++                     first_cycles, second_cycles, misses, cases));
 +    end
 +  endtask
 +
 +  // A one-cycle core reset follows a first reset of 20 or 40 cycles, at quarter-cycle steps from the first
 +  // release to past the point where the APB side sees that release. A second reset after the core has
-+  // copied the reloaded set wipes the copy, so the reload must follow once the handshake has closed. The
-+  // shadow-write and pending-commit variants cover the copy edge with a shorter sweep.
++  // copied the reloaded set wipes the copy, so the reload must follow once the handshake has closed. A
++  // 40-cycle second reset covers the same offsets at half-cycle steps. The shadow-write and pending-commit
++  // variants cover the copy edge with a shorter sweep.
 +  task automatic reset_during_reload();
 +    config_t set;
 +    config_t other;
@@ -210,10 +216,11 @@
 +    number = 0;
 +    apb_write(EVENTS_ADDRESS, 32'h3);
 +
-+    sweep_pairs(RELOAD_CLEAN, 20, steps, set, set, "clean set", number);
-+    sweep_pairs(RELOAD_CLEAN, 40, steps, set, set, "clean set", number);
-+    sweep_pairs(RELOAD_DIRTY, 20, steps / 2, set, set, "shadow set written", number);
-+    sweep_pairs(RELOAD_PENDING, 20, steps / 2, set, other, "commit pending", number);
++    sweep_pairs(RELOAD_CLEAN, 20, 1, steps, 1, set, set, "clean set", number);
++    sweep_pairs(RELOAD_CLEAN, 40, 1, steps, 1, set, set, "clean set", number);
++    sweep_pairs(RELOAD_CLEAN, 20, 40, steps, 2, set, set, "clean set", number);
++    sweep_pairs(RELOAD_DIRTY, 20, 1, steps / 2, 1, set, set, "shadow set written", number);
++    sweep_pairs(RELOAD_PENDING, 20, 1, steps / 2, 1, set, other, "commit pending", number);
 +    note($sformatf("%0d reset pairs in %0d cycles", number, cycle - start_cycle));
 +
 +    // Burst on the set of the last pair
@@ -224,15 +231,106 @@
 +    check_quiet_status();
 +  endtask
 +
++  // The limit runs to the end of the first COMMIT read with PENDING 0, so it includes up to three pclk cycles of
++  // polling on top of the handshake.
++  localparam int RELOAD_CLEAR_LIMIT = 15;   // pclk cycles from a core reset release
++
++  // Core resets of 20 cycles with a clean set and no traffic, released at 1 ns steps through the pclk period.
++  // Each must give one reload, so fe_ready rises once and stays high.
++  task automatic single_resets();
++    config_t     set;
++    logic [31:0] data;
++    realtime     delay;
++    realtime     release_time;
++    realtime     lag;
++    string       label;
++    int          clear_cycles;
++    int          slowest;
++    int          waited;
++    int          lows;
++    int          polls;
++    longint      start_cycle;
++    set = standard_set();
++    commit_set(set);
++    apb_write(EVENTS_ADDRESS, 32'h3);
++    apb_check(COMMIT_ADDRESS, 32'h2);
++    start_cycle = cycle;
++    slowest = 0;
++
++    for (int n = 0; n < 20; n++) begin
++      // Start at a clk edge from which 20 cycles and a delay, clear of the clk edges, end n + 0.5 ns after a
++      // pclk edge.
++      do begin
++        @(posedge clk);
++        delay = n + 0.5 - ($realtime - pclk_rise_time) - 40.0 * clk_half;
++        delay = delay - 20.0 * $floor(delay / 20.0);
++      end while (delay < 1.0 || delay > 2.0 * clk_half - 1.0);
++      #(clk_half / 3.0);
++      rst_n = 1'b0;
++      repeat (20) @(posedge clk);
++      #(delay);
++      rst_n = 1'b1;
++      release_time = $realtime;
++      lag = release_time - pclk_rise_time;
++      label = $sformatf("core reset released %.2f ns after a pclk edge", lag);
++      fork
++        // fe_ready
++        begin
++          waited = 0;
++          while (fe_ready !== 1'b1 && waited < 500) begin
++            next_cycle();
++            waited++;
++          end
++          lows = 0;
++          if (fe_ready !== 1'b1)
++            fail($sformatf("%s: fe_ready did not rise within %0d cycles", label, waited));
++          else
++            for (int k = 0; k < 300; k++) begin
++              next_cycle();
++              if (fe_ready !== 1'b1)
++                lows++;
++            end
++          if (lows > 0)
++            fail($sformatf("%s: fe_ready low again for %0d of the 300 cycles after it rose", label, lows));
++        end
++
++        // PENDING
++        begin
++          polls = 0;
++          do begin
++            apb_read(COMMIT_ADDRESS, data);
++            if (polls == 0 && data[0] !== 1'b1)
++              fail($sformatf("%s: COMMIT reads %08h after the release, the reload is not pending", label, data));
++            polls++;
++          end while (data[0] !== 1'b0 && polls < 40);
++          clear_cycles = int'($ceil((apb_completed_time - release_time) / 20.0));
++          if (clear_cycles > slowest)
++            slowest = clear_cycles;
++          if (data[0] !== 1'b0 || clear_cycles > RELOAD_CLEAR_LIMIT)
++            fail($sformatf("%s: PENDING cleared %0d pclk cycles after the release, limit %0d", label, clear_cycles,
++                           RELOAD_CLEAR_LIMIT));
++        end
++      join
++      foreach (models[i])
++        models[i].load(committed);
++      apb_check(COMMIT_ADDRESS, 32'h2);
++      apb_check(EVENTS_ADDRESS, 32'h1);
++      apb_write(EVENTS_ADDRESS, 32'h1);
++    end
++    note($sformatf("20 single resets in %0d cycles, PENDING clear at most %0d pclk cycles after the release",
++                   cycle - start_cycle, slowest));
++    check_quiet_status();
++  endtask
++
    task automatic test_apb_reset();
      config_t set;
      config_t other;
-@@ -2350,7 +2549,7 @@
+@@ -2350,7 +2647,7 @@
        "workload": begin watchdog_cycles = 40000;  test_workload();   end
        "stalls":   begin watchdog_cycles = 60000;  run_shift = 9;  test_stalls();     end
        "commit":   begin watchdog_cycles = 50000;  test_commit();     end
 -      "reset":    begin watchdog_cycles = 120000; run_shift = 8;  test_core_reset(); end
-+      "reset":    begin watchdog_cycles = 180000; run_shift = 8;  test_core_reset(); end
++      "reset":    begin watchdog_cycles = 200000; run_shift = 8;  test_core_reset(); end
        "apb":      begin watchdog_cycles = 60000;  test_apb_reset();  end
        "frames":   begin watchdog_cycles = 60000;  run_shift = 12; test_malformed();  end
        "edges":    begin watchdog_cycles = 120000; test_edges();      end
