@@ -25,7 +25,11 @@ G-12, three of them serious, and each changed the plan or the flow before the gr
 plan of release 2.1 (specification, *Timing with fill of release 2.1*) was reviewed before release
 2.1's first layout, by reading and by recomputing from the measurements on release 2.0's layout. A
 trial of the routed rounds on release 2.0's routed database had run before the review. Its findings
-are T-1 to T-7, one of them serious, and each changed the plan or the flow.
+are T-1 to T-7, one of them serious, and each changed the plan or the flow. The repair of releases
+1.5 and 2.2 (specification, *Commit handshake repair of releases 1.5 and 2.2*) was reviewed on its
+first draft, after one layout, by a reviewer who had no part in it, with the RTL, the constraints
+and simulations of its own. Its findings are H-1 to H-5, one of them serious, and the first two
+changed the RTL before the releases' layout.
 
 Bench runs are named by their ``+test=`` argument (see *Verification* in the README).
 
@@ -457,3 +461,44 @@ Bench runs are named by their ``+test=`` argument (see *Verification* in the REA
      - Figures corrected. The fill check times the typical corner in a session of its own for each
        mode.
      - ``make test-fill-timing``
+   * - H-1
+     - The draft left the ``clk`` half of the commit handshake without a reset and cleared it through
+       a synchronizer of ``presetn``, which needs ``clk`` to run. With ``clk`` stopped while
+       ``presetn`` is low, as before a PLL locks, a four-state power-up left ``COMMIT`` and
+       ``pslverr`` unknown and lost the first commit, and a stale acknowledge could drop it in
+       silicon.
+     - serious
+     - The reset synchronizer of ``presetn`` on ``clk`` clears the request's first stage and the
+       acknowledge at once again. Only the request's last stage has no reset, and the copy's taken
+       flag is a flop of the core's reset.
+     - ``make reset-check`` (stopped-clock phase)
+   * - H-2
+     - The draft reloaded whenever a reload's acknowledge arrived while the APB side still saw the
+       core in reset, which happened after about half of all single core resets. ``fe_ready`` fell
+       again for two cycles, and a burst opened in between kept ``PENDING`` at 1 until its end.
+     - moderate
+     - The reload follows evidence. The core copies again after a reset while the request is up, and
+       the APB side reloads when it sees the core running without a set (``cfg_loaded``
+       synchronized).
+     - ``reset`` (single resets and long second resets)
+   * - H-3
+     - The shift constraints rest on the tester holding both resets high through capture, which no
+       document stated, and the path from the reset ports through the test bypass is then timed in
+       neither mode.
+     - moderate
+     - The interface and the integration notes state the rule and that the scan patterns must
+       constrain both resets to 1, which leaves that path untested by them.
+     - --
+   * - H-4
+     - The interface still said that the APB reset withdraws the request at once, and the
+       integration notes gave ``presetn`` setup arcs to ``pclk`` alone.
+     - minor
+     - The interface gives the first ``clk`` edge after ``presetn`` falls. The notes give the arcs to
+       both clocks, and none in the shift models of releases 1.5 and 2.2.
+     - --
+   * - H-5
+     - The tree under review held no test of the repair.
+     - moderate
+     - The ``reset`` run sweeps a second core reset of one and of 40 cycles across the reload and
+       checks one copy after single resets, and the reset check has a stopped-clock power-up.
+     - ``reset``; ``make test-reload-case``; ``make reset-check``

@@ -21,8 +21,8 @@ releases build from one clean checkout:
 - ``make metal metal-views`` then builds release 1.4 from release 1.3's final database, in
   ``build/metal/build/flow``, and its views in ``build/metal/build/views``;
 - ``make signoff-all`` runs the sign-off of each release, each with its own checks, releases 2.0
-  and 2.1 included; ``make signoff`` builds what release 2.1 starts from and signs off release 2.1
-  (see *Release 2.1 in release 2.0's place*).
+  to 2.2 and 1.5 included; ``make signoff`` builds what releases 2.2 and 1.5 need and signs off
+  both (see *Releases 1.5 and 2.2*).
 
 The text views of release 1.1 are in ``views/``, those of release 1.2 in ``views-1.2/``, those of
 release 1.3 in ``views-1.3/`` and those of release 1.4 in ``views-1.4/``. The slow models of 1.1 and 1.2 differ by 2.3 ps at most, at
@@ -105,8 +105,9 @@ What the timing models hold:
   outside, 0 ns minimum, from each clock's mean arrival), so the switch between shift and capture is
   covered by the block and by the models. ``test_mode`` has no arcs, because both modes hold it by
   case analysis, and the functional models give ``scan_en`` none either.
-- ``rst_n`` has setup arcs to ``clk`` and ``pclk``, and ``presetn`` to ``pclk``. They stand for
-  the wire bound of one ``clk`` period in the constraints.
+- ``rst_n`` and ``presetn`` each have setup arcs to ``clk`` and ``pclk``. They stand for the wire
+  bound of one ``clk`` period in the constraints. The shift models of releases 1.5 and 2.2 give them
+  no arcs, since both resets are held high in that mode.
 - Each clock pin carries the earliest and latest clock tree delay to the registers, which the chip
   needs to balance its own tree to the block:
 
@@ -322,7 +323,10 @@ chain  clock  flops  ``scan_in`` y    ``scan_out`` y
 In test, ``test_mode`` is high and both clocks run at 25 MHz (40 ns). ``scan_en`` high shifts the
 chains and low captures. ``test_mode`` opens every clock gate and takes both resets past their
 synchronizers, so ``rst_n`` and ``presetn`` reach the flops directly and must be held high while
-shifting. The scan ports and ``scan_en`` have 10 ns outside both ways, counted from the mean arrival
+shifting. From releases 1.5 and 2.2 on they must stay high through every capture too. Their shift
+constraints hold both resets high, so no reset path is timed in that mode, and the scan patterns
+must constrain both resets to 1. The path from the reset ports through the test bypass is then not
+tested by the patterns. The scan ports and ``scan_en`` have 10 ns outside both ways, counted from the mean arrival
 of the chain's or the flop's own clock. In functional mode ``scan_in`` is unused and ``scan_out``
 shows the last flop of each chain.
 

@@ -307,9 +307,15 @@ Core reset (``rst_n`` alone):
   ``EVENTS.RELOAD_NEEDED``, and the core stays without an active set until software commits. A
   commit that was pending at the reset stays pending and is served after it. A core reset leaves the
   commit handshake as it stands, so a copy that the core made before the reset completes its commit,
-  and the reload follows once that handshake has closed. The automatic reload counts as a pending
-  commit, so ``COMMIT.PENDING`` reads 1 and writes to the shadow set and writes of 1 to
-  ``COMMIT[0]`` end with ``pslverr`` until it completes, which is after the core leaves reset.
+  and the reload follows once that handshake has closed. A reset that wipes a copy while its request
+  is still up makes the core copy the same set again after the reset. The automatic reload counts as
+  a pending commit, so ``COMMIT.PENDING`` reads 1 and writes to the shadow set and writes of 1 to
+  ``COMMIT[0]`` end with ``pslverr`` until it completes, which is after the core leaves reset. With
+  no burst open, it completes at most 15 ``pclk`` cycles after ``rst_n`` rises.
+- A second core reset that begins before the APB side has seen the first one end sets no event of
+  its own. The APB side then tells from the core whether it still holds a set. If ``COMMIT.CLEAN``
+  is 1 and the core has none once the APB side sees it running, the set is reloaded, and
+  ``PENDING`` reads 1 from the first reset until that reload completes.
 - While the APB side sees the core in reset, a read of ``STATUS`` ends at once with ``pslverr``.
   The other registers work as usual.
 - The front end may go on sending a burst that the reset cut. Its beats are dropped as stray beats
@@ -317,16 +323,21 @@ Core reset (``rst_n`` alone):
 
 APB reset (``presetn`` alone):
 
-- A pending commit request is withdrawn at once, and the shadow set and ``EVENTS`` take their
-  reset values two ``pclk`` cycles later. If the core had already taken the request, it completes
-  its copy of the unchanged shadow set; otherwise it makes none. Which of the two happens is free,
-  but the active set is never a mix of old and new values.
+- A pending commit request is withdrawn, and the core sees the withdrawal at its first ``clk`` edge
+  after ``presetn`` falls. The shadow set and ``EVENTS`` take their reset values two ``pclk`` cycles
+  later. If the core had already taken the request, it completes its copy of the unchanged shadow
+  set; otherwise it makes none. Which of the two happens is free, but the active set is never a mix
+  of old and new values.
 - The core's active set, an open burst and the report stream are not affected.
 - A core reset that ends before ``presetn`` is released is not reported and may lose its reload,
   so after an APB reset software reads ``STATUS.LOADED`` and, when it reads 0, writes the shadow
   set again and commits it.
 - The slave completes no transfer while in reset. The first access after the release completes
   normally.
+
+Releases before 1.5 and 2.2 can lose the reload to a second core reset of the kind above, let the
+APB reset withdraw the request between ``clk`` edges, and leave the resets and crossings untimed for
+hold in shift mode (see *Fretwork-ASD release notes*).
 
 ``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when ``COMMIT.CLEAN``
 sets. After an APB reset the slave takes the core to be running. If ``rst_n`` is still low one
@@ -338,9 +349,10 @@ Test mode
 ---------
 
 With ``test_mode`` high every clock gate is open and both reset synchronizers pass their reset
-input straight through. With ``scan_en`` high as well, the eight chains shift from ``scan_in`` to
-``scan_out``, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, both clocks at 25 MHz.
-With ``scan_en`` low, the next edge of each clock captures every flop's functional input.
+input straight through. ``rst_n`` and ``presetn`` are held high through every shift and capture.
+With ``scan_en`` high as well, the eight chains shift from ``scan_in`` to ``scan_out``, chains 0 to
+6 on ``clk`` and chain 7 on ``pclk``, both clocks at 25 MHz. With ``scan_en`` low, the next edge of
+each clock captures every flop's functional input.
 ``test_mode`` stays high through shift and capture, and ``scan_en`` switches between the two with
 the clocks running, so it is timed against both clocks (see *Fretwork-ASD specification*, *Timing
 budgets*).

@@ -1315,3 +1315,76 @@ with them and so over the goal. Since the global-route estimate reads the slices
 than the sign-off, those repairs bought margin that the routed layout did not need, and they now keep
 0.05 ns; the routed rounds keep the margins above (run record *fill-2.1*). The correlation of the released layout, class by class,
 is in the run record.
+
+Commit handshake repair of releases 1.5 and 2.2
+-----------------------------------------------
+
+Releases 1.5 (115 MHz) and 2.2 (135 MHz) repair three faults of the commit handshake and of its
+constraints, which every earlier release keeps. The function, registers, die, pins and straps are
+those of release 1.4, and one routed layout serves both.
+
+Faults. Each was shown with a failing case:
+
+- A second core reset that begins after the reload's copy and before the APB side has seen the first
+  reset end makes no event, since the APB side sees a reset only as the fall of its synchronized
+  view of the core (``core_running``), which has not risen again. The wiped copy's acknowledge then
+  completes the reload, and the core stays without an active set while ``COMMIT`` reads 2.
+- The APB reset cleared both stages of the request synchronizer on ``clk`` and the acknowledge at
+  once, so ``commit_request`` and ``commit_copy`` could fall anywhere in a ``clk`` cycle. They feed
+  the ``fe_ready`` and ``commit_grant`` flops and the enables of the active set's clock gate, so a
+  withdrawal inside the setup window of an edge could leave ``fe_ready`` metastable or the active
+  set partly copied.
+- Shift mode kept the functional hold exceptions of the crossings and resets. In shift both clocks
+  come from the tester with one waveform, and one capture pulse clocks both sides of a crossing, so
+  those paths hold only by chance (release 1.4 misses by 0.80 ns at the slow corner and 0.40 ns at
+  the fast one, flow timing).
+
+Handshake. The core half of the commit handshake stays in the APB reset's domain:
+
+- ``u_reset_sync_handshake`` (``presetn`` on ``clk``) clears only the first stage of
+  ``u_sync_commit_request`` and the acknowledge ``commit_ack_q``. The last stage has no reset
+  (``sync_2ff`` with ``RESET_LAST`` 0), so the request that the grant, the copy and their clock
+  gates see falls at the first ``clk`` edge after ``presetn`` falls, never between edges. The
+  acknowledge feeds only the APB side's synchronizer.
+- The copy is marked taken in ``commit_taken_q``, a flop of the core's own reset:
+  ``commit_request = commit_request_seen & !commit_taken_q``. A core reset that wipes a copy while
+  its request is up therefore makes the core copy the same set again after the reset. The shadow set
+  cannot change meanwhile, because the acknowledge, which a core reset leaves as it stands, keeps it
+  locked until the request has fallen at the core.
+- ``cfg_loaded`` crosses to ``pclk`` through ``u_sync_loaded``. With ``COMMIT.CLEAN`` 1 and no
+  handshake busy, a core that the APB side sees running without a set is given the set again, and
+  while it sees the core in reset without a set, the reload counts as pending. This covers a second
+  reset that outlasts the request, which the taken flag cannot.
+
+After one core reset the core copies the set once, as before. At power-up every flop that the
+``pclk`` side reads is cleared by ``presetn`` without ``clk``, and the unreset last stage takes the
+cleared first stage at the first ``clk`` edge, two edges before the core leaves reset.
+
+The withdrawal reaches the core at the first ``clk`` edge after ``presetn`` falls, and the shadow
+set is cleared two ``pclk`` cycles later, so a copy at that edge takes the unchanged set as long as
+one ``clk`` period is shorter than two ``pclk`` periods, which the rated clocks meet by far.
+
+Constraints. In shift mode the crossings keep their bounds of one core clock period and are timed
+for hold like any other path, and the flow repairs them (``clocks_asynchronous`` 0 in ``shift.sdc``;
+the hold exceptions of ``crossings.sdc`` stand in functional mode alone). The tester holds
+``rst_n`` and ``presetn`` high through every shift and capture, which ``shift.sdc`` sets by case
+analysis, so the reset trees switch in neither mode's timing of test. Functional mode is unchanged.
+
+Sources. Release 2.2's copy takes release 2.1's patches and those of ``eco/2.2``: the RTL, the
+bench's cases, the constraints, two flow comments, and the check inputs that follow the new
+constraint lines and the new layout. Release 1.5's copy adds ``eco/1.5``, which puts the core clock
+and every bound of one core clock period back at 8.695 ns and the run list back to release 1.4's.
+
+Layout. Release 2.2 is laid out from its own synthesis with release 2.1's flow and settings, with
+its pins from release 1.4's abstract. Release 1.5 takes release 2.2's synthesis and routed layout
+and places its spares and draws its fill on it with its own constraints, so its sign-off times
+release 2.2's wires at 115 MHz; its repairs had nothing to change at the slower clock.
+
+Checks. Each release has its sign-off configuration (``fretwork_22.toml`` with the 135 MHz limits,
+``fretwork_15.toml`` with the 115 MHz ones), both with release 2.1's goals, the frozen check of pins
+and straps against release 1.4's final DEF, and a crossing table with ``presetn`` as a reset into
+its two synchronizers and ``cfg_loaded`` as a synchronized level. The bench's ``reset`` run sweeps a
+second core reset across the reload's copy and the APB side's view of the release, and
+``make test-reload-case`` shows that sweep failing on release 2.1's RTL. ``make crossing-hold``
+reports the crossings' shift-mode hold on releases 1.4 and 2.1 under the repaired constraints and on
+releases 1.5 and 2.2.
