@@ -103,7 +103,7 @@ test-block15-correlate: scripts/correlate.py tests/cases/correlate_late_slices.a
 	! cmp -s $(BLOCK15_FLOW_ENDS)/ends_slow.tsv $(BLOCK15_CORRELATION)/late_slices/ends_slow.tsv
 	$(CORRELATE) $(call BLOCK15_PAIRS,$(BLOCK15_CORRELATION)/late_slices) \
 	  > $(BLOCK15_CORRELATION)/late_slices/table.txt 2>&1; test $$? -eq 1
-	grep "FAIL: .* without a known cause: slow max slice rotation" $(BLOCK15_CORRELATION)/late_slices/table.txt
+	grep "FAIL: .* without a known cause: .*slow max slice rotation" $(BLOCK15_CORRELATION)/late_slices/table.txt
 
 # PINS AGAINST RELEASES 1.4 AND 2.2
 # An abstract with fe_valid's pin moved by 1 um must fail.

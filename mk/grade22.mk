@@ -128,7 +128,7 @@ test-grade22-correlate: scripts/correlate.py tests/cases/correlate_late_slices.a
 	! cmp -s $(GRADE22_FLOW_ENDS)/ends_slow.tsv $(GRADE22_CORRELATION)/late_slices/ends_slow.tsv
 	$(CORRELATE) $(call GRADE22_PAIRS,$(GRADE22_CORRELATION)/late_slices) \
 	  > $(GRADE22_CORRELATION)/late_slices/table.txt 2>&1; test $$? -eq 1
-	grep "FAIL: .* without a known cause: slow max slice rotation" $(GRADE22_CORRELATION)/late_slices/table.txt
+	grep "FAIL: .* without a known cause: .*slow max slice rotation" $(GRADE22_CORRELATION)/late_slices/table.txt
 
 # PINS AGAINST RELEASES 1.4 AND 2.1
 # An abstract with fe_valid's pin moved by 1 um must fail.

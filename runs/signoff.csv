@@ -43,6 +43,28 @@ fretwork-135,setup_slack_ns,0.094056
 fretwork-135,synth_cells,38931
 fretwork-135,timed_endpoints,44614
 fretwork-135,wire_length_um,2.84408e+06
+fretwork-15,bench_cycles,19277
+fretwork-15,bench_idle_from_ns,1311
+fretwork-15,bench_idle_to_ns,175231
+fretwork-15,bench_power_from_ns,875
+fretwork-15,bench_power_to_ns,167631
+fretwork-15,bench_quarter_from_ns,875
+fretwork-15,bench_quarter_to_ns,298140
+fretwork-15,bench_samples_per_kcycle,3000
+fretwork-15,bench_solver_latency_cycles,686
+fretwork-15,cell_area_um2,807268
+fretwork-15,core_area_um2,2.85335e+06
+fretwork-15,die_area_um2,3.06602e+06
+fretwork-15,excepted_endpoints,346
+fretwork-15,exceptions,18
+fretwork-15,hold_slack_ns,0.065614
+fretwork-15,max_delays_ns,8.695
+fretwork-15,period_ns,8.695
+fretwork-15,power_mw,27.2088
+fretwork-15,setup_slack_ns,1.64655
+fretwork-15,synth_cells,39052
+fretwork-15,timed_endpoints,38548
+fretwork-15,wire_length_um,2.87007e+06
 fretwork-21,bench_cycles,19295
 fretwork-21,bench_idle_from_ns,1243
 fretwork-21,bench_idle_to_ns,149403
@@ -65,6 +87,28 @@ fretwork-21,setup_slack_ns,0.370157
 fretwork-21,synth_cells,38931
 fretwork-21,timed_endpoints,44614
 fretwork-21,wire_length_um,2.86542e+06
+fretwork-22,bench_cycles,19295
+fretwork-22,bench_idle_from_ns,1243
+fretwork-22,bench_idle_to_ns,149403
+fretwork-22,bench_power_from_ns,875
+fretwork-22,bench_power_to_ns,142936
+fretwork-22,bench_quarter_from_ns,875
+fretwork-22,bench_quarter_to_ns,254115
+fretwork-22,bench_samples_per_kcycle,3000
+fretwork-22,bench_solver_latency_cycles,686
+fretwork-22,cell_area_um2,807268
+fretwork-22,core_area_um2,2.85335e+06
+fretwork-22,die_area_um2,3.06602e+06
+fretwork-22,excepted_endpoints,346
+fretwork-22,exceptions,18
+fretwork-22,hold_slack_ns,0.065614
+fretwork-22,max_delays_ns,7.407
+fretwork-22,period_ns,7.407
+fretwork-22,power_mw,31.9188
+fretwork-22,setup_slack_ns,0.358552
+fretwork-22,synth_cells,39052
+fretwork-22,timed_endpoints,38548
+fretwork-22,wire_length_um,2.87007e+06
 fretwork-eco,bench_cycles,19277
 fretwork-eco,bench_idle_from_ns,1311
 fretwork-eco,bench_idle_to_ns,175231
