@@ -534,3 +534,33 @@ typical, shift  --          +4.373      --          +0.120
 
 The typical corner is timed with fill only. Where the fill raises a hold slack, the figure without
 fill is the one that counts, since grounded fill is no bound on hold.
+
+Releases 1.5 and 2.2
+--------------------
+
+Release 2.2 replaces release 2.1 as the 135 MHz block and release 1.5 replaces release 1.4 as the
+115 MHz block. They repair the commit handshake (see *Fretwork-ASD release notes*) and share one
+layout: ``make grade22 grade22-views`` builds release 2.2 in ``build/grade22/build/flow`` (the
+layout) and ``build/grade22/spares/flow`` (with spares and fill), and ``make block15
+block15-views`` builds release 1.5's spares and fill on that layout in
+``build/block15/spares/flow``, with the same final DEF and GDS. Each has its own views
+(``views-2.2/``, ``views-1.5/``), written with its own constraints.
+
+What stays against releases 1.4 and 2.1:
+
+- the die, the outline, the supply ring and straps, held by the sign-off's frozen check to release
+  1.4's final DEF, and every signal and supply pin (``make grade22-pins``, ``make block15-pins``);
+  the pins' antenna figures are new, so the chip's antenna check must read the new abstract;
+- the function, registers, reset values, scan ports and functional constraints, at 7.407 ns for
+  release 2.2 and at 8.695 ns for release 1.5.
+
+What changes:
+
+- ``rst_n`` and ``presetn`` must be held high through every shift and capture (see *Test*), and the
+  shift models give them no arcs;
+- the cells, wires, clock tree, spare places (``spare_map.tsv``) and fill, and so every mask but
+  TopVia1, TopMetal1, TopVia2 and TopMetal2, against both releases that they replace;
+- power, in our own figures at the slow corner: 22.774 mW at full load for release 2.2 (release
+  2.1: 22.670 mW), 0.958 mW with the pen absent and 7.345 mW at quarter rate; 19.414, 0.829 and
+  6.269 mW for release 1.5 (release 1.4: 19.43 mW at full load). Release 1.5 is the faster netlist
+  run at the slower clock.

@@ -1,6 +1,62 @@
 Fretwork-ASD release notes
 ==========================
 
+Releases 2.2 and 1.5
+--------------------
+
+Release 2.2 replaces release 2.1 as the 135 MHz speed grade, and release 1.5 replaces release 1.4 as
+the 115 MHz block. Both repair three faults of the commit handshake and its constraints, which
+releases 1.1 to 1.4, 2.0 and 2.1 keep:
+
+- A second core reset that begins after the reload's copy and before the APB side has seen the
+  first reset end made no event, and the core stayed without an active set while ``COMMIT`` read 2
+  (``STATUS.LOADED`` 0, ``fe_ready`` low). The core now copies the same set again after a reset that
+  wipes a copy while its request is up, and the APB side reloads a core that it sees running without
+  a set, the reload counting as pending until then.
+- An APB reset withdrew the commit request between ``clk`` edges into the ``fe_ready`` and
+  ``commit_grant`` flops and the active set's clock gate. The APB reset now clears only the request
+  synchronizer's first stage and the acknowledge, and the core sees the withdrawal at its next
+  ``clk`` edge.
+- Shift mode kept the functional hold exceptions of the clock crossings and the resets. The
+  crossings are now timed and repaired for hold in shift mode, and the tester must hold ``rst_n``
+  and ``presetn`` high through every shift and capture.
+
+The function, registers, reset values, die, pins, straps and functional constraints are release
+2.1's (release 2.2) and release 1.4's (release 1.5). Release 2.2 is laid out anew with release 2.1's
+flow; release 1.5 takes its synthesis and routed layout and places its own spares and fill with its
+own constraints, which gave the same final DEF and GDS byte for byte. Software sees the repair only
+in the cases above, and in the bound of the reload after a core reset (*Interface of Fretwork-ASD*,
+*Resets*); ``ID.REVISION`` still reads 1.
+
+Both are signed off in the working build: run ``signoff-2.2w`` recorded their figures with SIGNOFF
+PASS fretwork-22 and SIGNOFF PASS fretwork-15 (31 passed each), and the release runs ``release-2.2`` then ended in SIGNOFF PASS
+for both (32 passed each, record 24 of 24). The frozen check held ports, pins, pin order, outline,
+TopVia1 and TopMetal1 to release 1.4's final DEF, and the sign-off's density run failed only
+TopMetal2's minimum (``density-2.2``). The figures below are those of ``release-2.2``, whose timing,
+power, drop and size figures equal ``signoff-2.2w``'s.
+
+====================================  ==================  ===============================  ===============================
+figure                                goal or limit       release 2.2                      release 1.5
+====================================  ==================  ===============================  ===============================
+core clock, slow corner, with OCV     7.407, 8.695 ns     setup slack +0.359 ns            setup slack +1.647 ns
+setup slack at the sign-off (goal)    >= 0.200 ns         +0.359 ns                        +1.647 ns
+hold slack, fast and slow corners     >= 0                +0.066, +0.126 ns                +0.066, +0.126 ns
+scan shift and capture at 25 MHz      >= 0                +4.328 ns, +0.066 ns             +5.616 ns, +0.066 ns
+crossings' hold in shift mode         >= 0                +0.211 ns (release 2.1: -0.856   +0.211 ns (release 1.4: -0.803
+                                                          ns, flow)                        ns, flow)
+setup slack with fill, slow corner    >= 0                +0.306 ns (flow, sign-off's RC)  +1.594 ns (flow, sign-off's RC)
+hold slack with fill, fast corner     >= 0                +0.089 ns (+0.092 without)       +0.089 ns (+0.092 without)
+standard cells at synthesis           <= 39,200           39,052                           39,052 (release 2.2's)
+standard-cell area at synthesis       <= 623,000 um2      618,833 um2                      618,833 um2
+utilization with spares               <= 60.0%            59.86%                           59.86%
+full load, pen absent, quarter rate   --, 15%, 40%        22.77 mW, 4.2%, 32.3%            19.41 mW, 4.3%, 32.3%
+flops behind clock gates              >= 90%              98.7% (48 spare flops)           98.7% (48 spare flops)
+static IR drop                        <= 3%               0.114% (1.23 mV)                 0.097% (1.05 mV)
+mutants, first and control draw       85%, 70%            28 of 30, 20 of 20               28 of 30, 20 of 20
+pins and straps against 1.4           unchanged           unchanged (frozen check, pin     unchanged (frozen check, pin
+                                                          comparison)                      comparison)
+====================================  ==================  ===============================  ===============================
+
 Release 2.1
 -----------
 

@@ -93,6 +93,12 @@ closure-2.1          full sign-offs     --          --     --                n/a
 closure-2.1b         full sign-off      +0.370      0      +0.173 / +0.075   n/a       0      2.85, 59.7%
 release-2.1          release sign-off   +0.370      0      +0.173 / +0.075   n/a       0      2.85, 59.7%
 late-nets-2.1        timed with fill    +0.297      0      +0.156 / +0.081   n/a       n/a    2.85, 59.7%
+layout-2.2a          fill and spares    +0.406      0      +0.179 / +0.084   3         0      2.85, 59.8%
+layout-1.5a          global route       --          --     --                5         n/a    2.85, 59.4%
+layout-2.2b          fill and spares    +0.359      0      +0.124 / +0.065   1         0      2.85, 59.9%
+signoff-2.2w         full sign-offs     +0.359      0      +0.126 / +0.066   n/a       0      2.85, 59.9%
+density-2.2          DRC, density       --          --     --                --        1      2.85, 59.9%
+release-2.2          release sign-offs  +0.359      0      +0.126 / +0.066   n/a       0      2.85, 59.9%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -132,3 +138,6 @@ Records:
   fill: what ran before the review, the layouts, the fill timing, the correlation and the sign-off
   runs (correlate-2.0, trial-2.1, layout-2.1a, layout-2.1b, signoff-2.1w, density-2.1, drc_extra-2.1,
   late-nets-2.1, closure-2.1, closure-2.1b, release-2.1)
+- ``repair-2.2.rst``: releases 2.2 and 1.5, the commit handshake repaired: the faults before the
+  repair, the first draft and its review, the layouts and the sign-off runs (layout-2.2a,
+  layout-1.5a, layout-2.2b, signoff-2.2w, density-2.2, release-2.2)
