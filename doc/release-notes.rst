@@ -28,12 +28,14 @@ own constraints, which gave the same final DEF and GDS byte for byte. Software s
 in the cases above, and in the bound of the reload after a core reset (*Interface of Fretwork-ASD*,
 *Resets*); ``ID.REVISION`` still reads 1.
 
-Both are signed off in the working build: run ``signoff-2.2w`` recorded their figures with SIGNOFF
+Both are signed off. In the working build, run ``signoff-2.2w`` recorded their figures with SIGNOFF
 PASS fretwork-22 and SIGNOFF PASS fretwork-15 (31 passed each), and the release runs ``release-2.2`` then ended in SIGNOFF PASS
 for both (32 passed each, record 24 of 24). The frozen check held ports, pins, pin order, outline,
 TopVia1 and TopMetal1 to release 1.4's final DEF, and the sign-off's density run failed only
-TopMetal2's minimum (``density-2.2``). The figures below are those of ``release-2.2``, whose timing,
-power, drop and size figures equal ``signoff-2.2w``'s.
+TopMetal2's minimum (``density-2.2``). A clean checkout of commit b77a539 (run ``closure-2.2``) built
+the same layouts byte for byte and ended ``make signoff`` with ``--release`` in SIGNOFF PASS for both
+(32 passed each). The figures below are those of ``release-2.2``, whose timing, power, drop and size
+figures equal ``signoff-2.2w``'s and ``closure-2.2``'s.
 
 ====================================  ==================  ===============================  ===============================
 figure                                goal or limit       release 2.2                      release 1.5

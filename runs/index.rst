@@ -99,6 +99,7 @@ layout-2.2b          fill and spares    +0.359      0      +0.124 / +0.065   1  
 signoff-2.2w         full sign-offs     +0.359      0      +0.126 / +0.066   n/a       0      2.85, 59.9%
 density-2.2          DRC, density       --          --     --                --        1      2.85, 59.9%
 release-2.2          release sign-offs  +0.359      0      +0.126 / +0.066   n/a       0      2.85, 59.9%
+closure-2.2          release sign-offs  +0.359      0      +0.126 / +0.066   n/a       0      2.85, 59.9%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -140,4 +141,4 @@ Records:
   late-nets-2.1, closure-2.1, closure-2.1b, release-2.1)
 - ``repair-2.2.rst``: releases 2.2 and 1.5, the commit handshake repaired: the faults before the
   repair, the first draft and its review, the layouts and the sign-off runs (layout-2.2a,
-  layout-1.5a, layout-2.2b, signoff-2.2w, density-2.2, release-2.2)
+  layout-1.5a, layout-2.2b, signoff-2.2w, density-2.2, release-2.2, closure-2.2)

@@ -138,6 +138,26 @@ same build, side by side:
 Both kept 28 of 30 mutants (5 and 14 survive; 27 proved equivalent, where ``signoff-2.2w`` kept it
 as a survivor in release 2.2) and 20 of 20 (94, 104 and 105 proved equivalent).
 
+Run ``closure-2.2``: a clean checkout of commit b77a539 with an empty build folder and ``../shared``
+beside it ran ``make THREADS=8 SIGNOFF_SIDE_JOBS=6 SIGNOFF_FLAGS=--release signoff`` from 05:36 to
+06:29 on the build machine, with CI running beside it for its first 13 minutes:
+
+============================================  ================
+result                                        as the working build
+============================================  ================
+release 1.4 final DEF (frozen reference)      1d28a30f, same
+release 2.2 layout DEF                        0cd3de85, same
+release 2.2 and 1.5 final DEF                 2c196b6c, same
+filled GDS, sha256                            2a81d117, same
+SIGNOFF PASS fretwork-22, 32 passed           record 24 of 24
+SIGNOFF PASS fretwork-15, 32 passed           record 24 of 24
+============================================  ================
+
+The committed views and the record came out unchanged. Its mutants: release 2.2 kept 28 of 30 (5 and
+14 survive), release 1.5 27 of 30 (27 survived, where ``release-2.2`` had proved it equivalent), both
+20 of 20. CI on commit b77a539 in a clean clone with an empty HOME passed in 775 s, with this run
+beside it.
+
 Run ``density-2.2``: the sign-off's DRC with the kit's density rules on the filled GDS failed only
 TopMetal2's minimum (``rule/TM2.c``, the chip's), which ``tb/pending`` lists. Release 1.5's GDS is
 the same file content, so it was not run again.
