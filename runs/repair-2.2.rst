@@ -156,7 +156,7 @@ SIGNOFF PASS fretwork-15, 32 passed           record 24 of 24
 The committed views and the record came out unchanged. Its mutants: release 2.2 kept 28 of 30 (5 and
 14 survive), release 1.5 27 of 30 (27 survived, where ``release-2.2`` had proved it equivalent), both
 20 of 20. CI on commit b77a539 in a clean clone with an empty HOME passed in 775 s, with this run
-beside it.
+beside it, and on commit cd0a34b, alone on the machine, in 616 s.
 
 Run ``density-2.2``: the sign-off's DRC with the kit's density rules on the filled GDS failed only
 TopMetal2's minimum (``rule/TM2.c``, the chip's), which ``tb/pending`` lists. Release 1.5's GDS is
