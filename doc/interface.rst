@@ -302,16 +302,17 @@ Core reset (``rst_n`` alone):
   boundary again.
 - The APB side sees the core's reset, however short, through its own synchronizers. It sets
   ``EVENTS.CORE_RESET`` at the third ``pclk`` edge after ``rst_n`` falls. If ``COMMIT.CLEAN`` is 1,
-  it raises a commit by itself at the same edge, which ``COMMIT.PENDING`` shows, and passes it to
-  the core one edge later, so the last committed set is reloaded. Otherwise it sets
-  ``EVENTS.RELOAD_NEEDED``, and the core stays without an active set until software commits. A
-  commit that was pending at the reset stays pending and is served after it. A core reset leaves the
-  commit handshake as it stands, so a copy that the core made before the reset completes its commit,
-  and the reload follows once that handshake has closed. A reset that wipes a copy while its request
-  is still up makes the core copy the same set again after the reset. The automatic reload counts as
-  a pending commit, so ``COMMIT.PENDING`` reads 1 and writes to the shadow set and writes of 1 to
-  ``COMMIT[0]`` end with ``pslverr`` until it completes, which is after the core leaves reset. With
-  no burst open, it completes at most 15 ``pclk`` cycles after ``rst_n`` rises.
+  ``COMMIT.PENDING`` reads 1 from the second edge, and at the third the APB side raises a commit by
+  itself, which it passes to the core one edge later, so the last committed set is reloaded.
+  Otherwise it sets ``EVENTS.RELOAD_NEEDED``, and the core stays without an active set until
+  software commits. A commit that was pending at the reset stays pending and is served after it. A
+  core reset leaves the commit handshake as it stands, so a copy that the core made before the reset
+  completes its commit, and the reload follows once that handshake has closed. A reset that wipes a
+  copy while its request is still up makes the core copy the same set again after the reset. The
+  automatic reload counts as a pending commit, so ``COMMIT.PENDING`` reads 1 and writes to the
+  shadow set and writes of 1 to ``COMMIT[0]`` end with ``pslverr`` until it completes, which is
+  after the core leaves reset. With no burst open, it completes at most 15 ``pclk`` cycles after
+  ``rst_n`` rises.
 - A second core reset that begins before the APB side has seen the first one end sets no event of
   its own. The APB side then tells from the core whether it still holds a set. If ``COMMIT.CLEAN``
   is 1 and the core has none once the APB side sees it running, the set is reloaded, and
@@ -341,9 +342,9 @@ hold in shift mode (see *Fretwork-ASD release notes*).
 
 ``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when ``COMMIT.CLEAN``
 sets. After an APB reset the slave takes the core to be running. If ``rst_n`` is still low one
-``pclk`` cycle after ``presetn`` is released, as at power-up, that counts as a core reset, so
-``EVENTS`` reads 3 until software clears it. If ``rst_n`` rises within that cycle, ``EVENTS`` reads
-0 or 3.
+``pclk`` cycle after ``presetn`` is released, as at power-up, that counts as a core reset, so from
+the fifth ``pclk`` cycle after the release ``EVENTS`` reads 3 until software clears it. If
+``rst_n`` rises within that cycle, ``EVENTS`` reads 0 or 3.
 
 Test mode
 ---------
