@@ -31,8 +31,8 @@ include mk/density.mk
 include mk/metal.mk
 include mk/grade.mk
 include mk/grade21.mk
-include mk/grade22.mk
-include mk/block15.mk
+include mk/grade22.mk mk/grade23.mk
+include mk/block15.mk mk/block16.mk
 
 # STAGES
 synth: $(NETLIST)
@@ -344,11 +344,12 @@ signoff-early: $(FLOW_DIR)/ci/checked
 
 # The landing check: the bench and its mutants, the bench from a random power-up state, the flow to the stitched
 # global placement with its checks and the equivalence proof, the floorplan and scan targets, the crossing bounds'
-# bad input and the early constraint check, then the function checks of releases 2.2 and 1.5, whose copies hold
-# every patch from release 1.2 on, with each grade's run list. The function checks of releases 1.4, 2.0 and 2.1
-# (make metal-function, grade-function and grade21-function) run outside the landing check.
+# bad input and the early constraint check, then the function checks of releases 2.3 and 1.6, whose copies hold
+# every patch from release 1.2 on, with each grade's run list. The function checks of releases 1.4, 2.0, 2.1, 2.2
+# and 1.5 (make metal-function, grade-function, grade21-function, grade22-function and block15-function) run
+# outside the landing check.
 ci: signoff-function bench-random test-bench-random ci-place test-check-floorplan test-crossings signoff-early \
-  grade22-function block15-function
+  grade23-function block16-function
 
 # README PICTURE
 # The committed picture of the routed block is made here from the final DEF.
@@ -380,15 +381,21 @@ SIGNOFF_JOBS ?= 10
 OWN_CHECKS := bench-random scan-flush reset-check power-targets check-floorplan
 OWN_CHECK_TESTS := test-bench-random test-scan-flush test-reset-check test-power-targets test-check-floorplan \
   test-crossings
-# make signoff signs off the newest releases, 2.2 and 1.5, side by side, and builds what their drop-in checks compare
+# make signoff signs off the newest releases, 2.3 and 1.6, side by side, and builds what their drop-in checks compare
 # with (release 1.4's layout, from release 1.1's on). make signoff-all runs every release's sign-off on one build:
 # release 1.1 first, then 1.2, 1.3, 1.4, 2.0 and 2.1 side by side, once their layouts are built, since their views,
-# checks and reports then lie in separate folders, and then 2.2 and 1.5. ECO_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS,
-# METAL_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, GRADE21_SIGNOFF_FLAGS, GRADE22_SIGNOFF_FLAGS and BLOCK15_SIGNOFF_FLAGS
-# set the runs apart.
-.PHONY: signoff signoff-all signoff-base signoff-repaired
+# checks and reports then lie in separate folders, then 2.2 and 1.5, and then 2.3 and 1.6. ECO_SIGNOFF_FLAGS,
+# SPARE_SIGNOFF_FLAGS, METAL_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, GRADE21_SIGNOFF_FLAGS, GRADE22_SIGNOFF_FLAGS,
+# BLOCK15_SIGNOFF_FLAGS, GRADE23_SIGNOFF_FLAGS and BLOCK16_SIGNOFF_FLAGS set the runs apart.
+.PHONY: signoff signoff-all signoff-base signoff-repaired signoff-newest
 SIGNOFF_SIDE_JOBS ?= 3
-signoff: signoff-repaired
+signoff: signoff-newest
+
+signoff-newest:
+	$(MAKE) metal grade23 block16
+	$(MAKE) signoff-grade23 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & grade23=$$!; \
+	  $(MAKE) signoff-block16 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); block16=$$?; \
+	  wait $$grade23 && test $$block16 -eq 0
 
 signoff-repaired:
 	$(MAKE) metal grade22 block15
@@ -406,6 +413,7 @@ signoff-all:
 	  $(MAKE) signoff-grade21 SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS); grade21=$$?; \
 	  wait $$eco && wait $$spares && wait $$metal && wait $$grade && test $$grade21 -eq 0
 	$(MAKE) signoff-repaired
+	$(MAKE) signoff-newest
 
 signoff-base: final views signoff/feed_points.toml $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fretwork
