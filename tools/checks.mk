@@ -166,3 +166,22 @@ $(RELOAD_BEFORE)/reset.rejected: $(BUILD)/grade21/design.json $(BUILD)/grade22/d
 	grep "^BENCH FAIL$$" $(@D)/reset.log
 	grep -m2 "reset pairs missed, clean set, first reset of" $(@D)/reset.log
 	touch $@
+
+# PENDING CASE BEFORE THE MEND (poppy)
+# Release 2.3's bench on release 2.2's RTL must fail its reset run at both clocks, where a read in the first pclk
+# cycle that sees the core running again finds PENDING 0 before the reload.
+PENDING_BEFORE := $(BUILD)/grade23/pending-before
+.PHONY: test-pending-case
+test-pending-case: $(PENDING_BEFORE)/reset_135.rejected $(PENDING_BEFORE)/reset_115.rejected
+
+$(PENDING_BEFORE)/reset_135.rejected: PENDING_PERIOD := +period_ns=7.407
+$(PENDING_BEFORE)/reset_115.rejected: PENDING_PERIOD :=
+$(PENDING_BEFORE)/reset_%.rejected: $(BUILD)/grade22/design.json $(BUILD)/grade23/design.json
+	mkdir -p $(@D)
+	sed 's|^|$(abspath $(BUILD)/grade22/src)/|' $(BUILD)/grade22/src/rtl/files.f > $(@D)/files.f
+	cd $(BUILD)/grade23/src && $(SIMULATOR) $(CELL_MODELS) -f $(abspath $(@D))/files.f \
+	  tb/fretwork_model_pkg.sv tb/fretwork_pen_pkg.sv tb/fretwork_tb.sv --top fretwork_tb +test=reset +seed=4 \
+	  $(PENDING_PERIOD) > $(abspath $(@D))/reset_$*.log 2>&1; true
+	grep "^BENCH FAIL$$" $(@D)/reset_$*.log
+	grep -m2 "PENDING read 0 before the reload completed" $(@D)/reset_$*.log
+	touch $@
