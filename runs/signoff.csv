@@ -65,6 +65,28 @@ fretwork-15,setup_slack_ns,1.64655
 fretwork-15,synth_cells,39052
 fretwork-15,timed_endpoints,38548
 fretwork-15,wire_length_um,2.87007e+06
+fretwork-16,bench_cycles,19277
+fretwork-16,bench_idle_from_ns,1311
+fretwork-16,bench_idle_to_ns,175231
+fretwork-16,bench_power_from_ns,875
+fretwork-16,bench_power_to_ns,167631
+fretwork-16,bench_quarter_from_ns,875
+fretwork-16,bench_quarter_to_ns,298140
+fretwork-16,bench_samples_per_kcycle,3000
+fretwork-16,bench_solver_latency_cycles,686
+fretwork-16,cell_area_um2,807999
+fretwork-16,core_area_um2,2.85335e+06
+fretwork-16,die_area_um2,3.06602e+06
+fretwork-16,excepted_endpoints,346
+fretwork-16,exceptions,18
+fretwork-16,hold_slack_ns,0.064176
+fretwork-16,max_delays_ns,8.695
+fretwork-16,period_ns,8.695
+fretwork-16,power_mw,27.1429
+fretwork-16,setup_slack_ns,1.53657
+fretwork-16,synth_cells,39070
+fretwork-16,timed_endpoints,38548
+fretwork-16,wire_length_um,2.87643e+06
 fretwork-21,bench_cycles,19295
 fretwork-21,bench_idle_from_ns,1243
 fretwork-21,bench_idle_to_ns,149403
@@ -109,6 +131,28 @@ fretwork-22,setup_slack_ns,0.358552
 fretwork-22,synth_cells,39052
 fretwork-22,timed_endpoints,38548
 fretwork-22,wire_length_um,2.87007e+06
+fretwork-23,bench_cycles,19295
+fretwork-23,bench_idle_from_ns,1243
+fretwork-23,bench_idle_to_ns,149403
+fretwork-23,bench_power_from_ns,875
+fretwork-23,bench_power_to_ns,142936
+fretwork-23,bench_quarter_from_ns,875
+fretwork-23,bench_quarter_to_ns,254115
+fretwork-23,bench_samples_per_kcycle,3000
+fretwork-23,bench_solver_latency_cycles,686
+fretwork-23,cell_area_um2,807999
+fretwork-23,core_area_um2,2.85335e+06
+fretwork-23,die_area_um2,3.06602e+06
+fretwork-23,excepted_endpoints,346
+fretwork-23,exceptions,18
+fretwork-23,hold_slack_ns,0.064176
+fretwork-23,max_delays_ns,7.407
+fretwork-23,period_ns,7.407
+fretwork-23,power_mw,31.8407
+fretwork-23,setup_slack_ns,0.248574
+fretwork-23,synth_cells,39070
+fretwork-23,timed_endpoints,38548
+fretwork-23,wire_length_um,2.87643e+06
 fretwork-eco,bench_cycles,19277
 fretwork-eco,bench_idle_from_ns,1311
 fretwork-eco,bench_idle_to_ns,175231

@@ -7,7 +7,7 @@ patience = 4
 # release 1.4's clock, on release 2.3's routed layout with spares and fill of its own. Its netlist of reference is
 # release 2.3's synthesis, and the GDS is the one with its own spares and fill.
 [files]
-synth = "build/grade22/build/synth/fretwork.v"
+synth = "build/grade23/build/synth/fretwork.v"
 def = "build/block16/spares/flow/final.def"
 gds = "build/block16/spares/flow/final_fill.gds"
 
