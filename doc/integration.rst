@@ -21,8 +21,8 @@ releases build from one clean checkout:
 - ``make metal metal-views`` then builds release 1.4 from release 1.3's final database, in
   ``build/metal/build/flow``, and its views in ``build/metal/build/views``;
 - ``make signoff-all`` runs the sign-off of each release, each with its own checks, releases 2.0
-  to 2.2 and 1.5 included; ``make signoff`` builds what releases 2.2 and 1.5 need and signs off
-  both (see *Releases 1.5 and 2.2*).
+  to 2.3, 1.5 and 1.6 included; ``make signoff`` builds what releases 2.3 and 1.6 need and signs
+  off both (see *Releases 1.6 and 2.3*).
 
 The text views of release 1.1 are in ``views/``, those of release 1.2 in ``views-1.2/``, those of
 release 1.3 in ``views-1.3/`` and those of release 1.4 in ``views-1.4/``. The slow models of 1.1 and 1.2 differ by 2.3 ps at most, at
@@ -106,8 +106,8 @@ What the timing models hold:
   covered by the block and by the models. ``test_mode`` has no arcs, because both modes hold it by
   case analysis, and the functional models give ``scan_en`` none either.
 - ``rst_n`` and ``presetn`` each have setup arcs to ``clk`` and ``pclk``. They stand for the wire
-  bound of one ``clk`` period in the constraints. The shift models of releases 1.5 and 2.2 give them
-  no arcs, since both resets are held high in that mode.
+  bound of one ``clk`` period in the constraints. The shift models from releases 1.5 and 2.2 on give
+  them no arcs, since both resets are held high in that mode.
 - Each clock pin carries the earliest and latest clock tree delay to the registers, which the chip
   needs to balance its own tree to the block:
 
@@ -535,32 +535,34 @@ typical, shift  --          +4.373      --          +0.120
 The typical corner is timed with fill only. Where the fill raises a hold slack, the figure without
 fill is the one that counts, since grounded fill is no bound on hold.
 
-Releases 1.5 and 2.2
+Releases 1.6 and 2.3
 --------------------
 
-Release 2.2 replaces release 2.1 as the 135 MHz block and release 1.5 replaces release 1.4 as the
-115 MHz block. They repair the commit handshake (see *Fretwork-ASD release notes*) and share one
-layout: ``make grade22 grade22-views`` builds release 2.2 in ``build/grade22/build/flow`` (the
-layout) and ``build/grade22/spares/flow`` (with spares and fill), and ``make block15
-block15-views`` builds release 1.5's spares and fill on that layout in
-``build/block15/spares/flow``, with the same final DEF and GDS. Each has its own views
-(``views-2.2/``, ``views-1.5/``), written with its own constraints.
+Release 2.3 is the 135 MHz block and release 1.6 the 115 MHz block. They replace releases 2.2 and
+1.5, and through them 2.1 and 1.4, and keep ``COMMIT.PENDING`` at 1 through the automatic reload
+(see *Fretwork-ASD release notes*). They share one layout: ``make grade23 grade23-views`` builds
+release 2.3 in ``build/grade23/build/flow`` (the layout) and ``build/grade23/spares/flow`` (with
+spares and fill), and ``make block16 block16-views`` builds release 1.6's spares and fill on that
+layout in ``build/block16/spares/flow``, with the same final DEF and GDS. Each has its own views
+(``views-2.3/``, ``views-1.6/``), written with its own constraints.
 
-What stays against releases 1.4 and 2.1:
+What stays against releases 1.4, 2.1 and 2.2:
 
 - the die, the outline, the supply ring and straps, held by the sign-off's frozen check to release
-  1.4's final DEF, and every signal and supply pin (``make grade22-pins``, ``make block15-pins``);
+  1.4's final DEF, and every signal and supply pin (``make grade23-pins``, ``make block16-pins``);
   the pins' antenna figures are new, so the chip's antenna check must read the new abstract;
 - the function, registers, reset values, scan ports and functional constraints, at 7.407 ns for
-  release 2.2 and at 8.695 ns for release 1.5.
+  release 2.3 and at 8.695 ns for release 1.6, apart from ``PENDING`` in the cases that the release
+  notes name.
 
 What changes:
 
-- ``rst_n`` and ``presetn`` must be held high through every shift and capture (see *Test*), and the
-  shift models give them no arcs;
+- against releases 1.4 and 2.1, ``rst_n`` and ``presetn`` must be held high through every shift and
+  capture (see *Test*), and the shift models give them no arcs;
 - the cells, wires, clock tree, spare places (``spare_map.tsv``) and fill, and so every mask but
-  TopVia1, TopMetal1, TopVia2 and TopMetal2, against both releases that they replace;
-- power, in our own figures at the slow corner: 22.774 mW at full load for release 2.2 (release
-  2.1: 22.670 mW), 0.958 mW with the pen absent and 7.345 mW at quarter rate; 19.414, 0.829 and
-  6.269 mW for release 1.5 (release 1.4: 19.43 mW at full load). Release 1.5 is the faster netlist
-  run at the slower clock.
+  TopVia1, TopMetal1, TopVia2 and TopMetal2, against every earlier release;
+- power, in our own figures at the slow corner: 22.703 mW at full load for release 2.3 (release
+  2.2: 22.774 mW), 1.284 mW with the pen absent (release 2.2: 0.958 mW) and 7.574 mW at quarter
+  rate; 19.354, 1.107 and 6.465 mW for release 1.6. The clock tree's trunk above the unit gates has
+  74 buffers against release 2.2's 39, which is most of the difference with the pen absent. Release
+  1.6 is the faster netlist run at the slower clock.

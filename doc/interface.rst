@@ -338,7 +338,8 @@ APB reset (``presetn`` alone):
 
 Releases before 1.5 and 2.2 can lose the reload to a second core reset of the kind above, let the
 APB reset withdraw the request between ``clk`` edges, and leave the resets and crossings untimed for
-hold in shift mode (see *Fretwork-ASD release notes*).
+hold in shift mode. Releases 1.5 and 2.2 read ``PENDING`` 0 for one ``pclk`` cycle before a reload
+that waits for the APB side to see the core running (see *Fretwork-ASD release notes*).
 
 ``EVENTS`` bits are cleared by writing 1. ``RELOAD_NEEDED`` also clears when ``COMMIT.CLEAN``
 sets. After an APB reset the slave takes the core to be running. If ``rst_n`` is still low one

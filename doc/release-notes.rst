@@ -1,6 +1,47 @@
 Fretwork-ASD release notes
 ==========================
 
+Releases 2.3 and 1.6
+--------------------
+
+Release 2.3 replaces release 2.2 as the 135 MHz speed grade, and release 1.6 replaces release 1.5 as
+the 115 MHz block. Both mend one fault of releases 2.2 and 1.5:
+
+- After a second core reset that outlasts the wiped copy's acknowledge, the APB side reloads the
+  set once it sees the core running. In the first ``pclk`` cycle of that, ``COMMIT`` read 2
+  (``PENDING`` 0) although the reload had not been made, and read 3 again after it. Writes were
+  refused in that cycle all the same. ``PENDING`` now reads 1 from the first reset until the reload
+  completes.
+
+The function, registers, reset values, die, pins, straps and constraints are otherwise release
+2.2's (release 2.3) and release 1.5's (release 1.6). Release 2.3 is laid out anew with release 2.2's
+flow; release 1.6 takes its synthesis and routed layout and places its own spares and fill with its
+own constraints, which gave the same final DEF and GDS byte for byte. ``ID.REVISION`` still reads 1.
+
+Both are signed off. In the working build, run ``signoff-2.3w`` recorded their figures with SIGNOFF
+PASS fretwork-23 and SIGNOFF PASS fretwork-16 (31 passed each), with the frozen check of pins, pin
+order, outline, TopVia1 and TopMetal1 against release 1.4's final DEF.
+
+====================================  ==================  ===============================  ===============================
+figure                                goal or limit       release 2.3                      release 1.6
+====================================  ==================  ===============================  ===============================
+core clock, slow corner, with OCV     7.407, 8.695 ns     setup slack +0.249 ns            setup slack +1.537 ns
+setup slack at the sign-off (goal)    >= 0.200 ns         +0.249 ns                        +1.537 ns
+hold slack, fast and slow corners     >= 0                +0.064, +0.307 ns                +0.064, +0.307 ns
+scan shift and capture at 25 MHz      >= 0                +3.567 ns, +0.064 ns             +4.855 ns, +0.064 ns
+setup slack with fill, slow corner    >= 0                +0.124 ns (flow, sign-off's RC)  +1.412 ns (flow, sign-off's RC)
+hold slack with fill, fast corner     >= 0                +0.083 ns (+0.093 without)       +0.083 ns (+0.093 without)
+standard cells at synthesis           <= 39,200           39,070                           39,070 (release 2.3's)
+standard-cell area at synthesis       <= 623,000 um2      619,213 um2                      619,213 um2
+utilization with spares               <= 60.0%            59.88%                           59.88%
+full load, pen absent, quarter rate   --, 15%, 40%        22.70 mW, 5.7%, 33.4%            19.35 mW, 5.7%, 33.4%
+flops behind clock gates              >= 90%              98.7% (48 spare flops)           98.7% (48 spare flops)
+static IR drop                        <= 3%               0.079% (0.86 mV)                 0.068% (0.73 mV)
+mutants, first and control draw       85%, 70%            28 of 30, 20 of 20               28 of 30, 20 of 20
+pins and straps against 1.4           unchanged           unchanged (frozen check, pin     unchanged (frozen check, pin
+                                                          comparison)                      comparison)
+====================================  ==================  ===============================  ===============================
+
 Releases 2.2 and 1.5
 --------------------
 
@@ -12,7 +53,8 @@ releases 1.1 to 1.4, 2.0 and 2.1 keep:
   first reset end made no event, and the core stayed without an active set while ``COMMIT`` read 2
   (``STATUS.LOADED`` 0, ``fe_ready`` low). The core now copies the same set again after a reset that
   wipes a copy while its request is up, and the APB side reloads a core that it sees running without
-  a set, the reload counting as pending until then.
+  a set, the reload counting as pending until then but for one ``pclk`` cycle (mended in releases
+  2.3 and 1.6).
 - An APB reset withdrew the commit request between ``clk`` edges into the ``fe_ready`` and
   ``commit_grant`` flops and the active set's clock gate. The APB reset now clears only the request
   synchronizer's first stage and the acknowledge, and the core sees the withdrawal at its next

@@ -1351,10 +1351,10 @@ Handshake. The core half of the commit handshake stays in the APB reset's domain
   its request is up therefore makes the core copy the same set again after the reset. The shadow set
   cannot change meanwhile, because the acknowledge, which a core reset leaves as it stands, keeps it
   locked until the request has fallen at the core.
-- ``cfg_loaded`` crosses to ``pclk`` through ``u_sync_loaded``. With ``COMMIT.CLEAN`` 1 and no
-  handshake busy, a core that the APB side sees running without a set is given the set again, and
-  while it sees the core in reset without a set, the reload counts as pending. This covers a second
-  reset that outlasts the request, which the taken flag cannot.
+- ``cfg_loaded`` crosses to ``pclk`` through ``u_sync_loaded``. With ``COMMIT.CLEAN`` 1, the
+  reload counts as pending for as long as the APB side sees the core without a set, and a core that
+  it sees running without a set, with no handshake busy, is given the set again. This covers a
+  second reset that outlasts the request, which the taken flag cannot.
 
 After one core reset the core copies the set once, as before. At power-up every flop that the
 ``pclk`` side reads is cleared by ``presetn`` without ``clk``, and the unreset last stage takes the
@@ -1388,3 +1388,29 @@ second core reset across the reload's copy and the APB side's view of the releas
 ``make test-reload-case`` shows that sweep failing on release 2.1's RTL. ``make crossing-hold``
 reports the crossings' shift-mode hold on releases 1.4 and 2.1 under the repaired constraints and on
 releases 1.5 and 2.2.
+
+PENDING through the reload of releases 1.6 and 2.3
+--------------------------------------------------
+
+Releases 1.6 (115 MHz) and 2.3 (135 MHz) replace releases 1.5 and 2.2 and differ from them in
+function only in ``reload_due``, which is ``clean_q & !loaded_seen``. With ``COMMIT.CLEAN`` 1,
+``PENDING`` reads 1 from the second ``pclk`` edge after a core reset falls until the reloaded set is
+in the core, the cycle in which the APB side first sees the core running without it included. The
+reload's start and the shadow set's lock are unchanged.
+
+Sources. Release 2.3's copy takes release 2.2's patches and those of ``eco/2.3``: the RTL, the
+bench's case and the spare-in-chain case, which names a chain link of the new layout. Release 1.6's
+copy adds ``eco/1.5``, as release 1.5 did.
+
+Layout. Release 2.3 is laid out from its own synthesis with release 2.2's flow and settings, and
+release 1.6 takes that synthesis and routed layout and places its own spares and draws its own fill
+at 8.695 ns, as release 1.5 did on release 2.2's.
+
+Checks. The sign-off configurations ``fretwork_23.toml`` and ``fretwork_16.toml`` are those of
+releases 2.2 and 1.5 with the new files. The bench's ``reset`` run adds five pairs of core resets,
+each with ``COMMIT`` read every third ``pclk`` cycle at three phases: a second reset of 40 or 80
+cycles that outlasts the wiped copy's acknowledge, one of one cycle, after which the core copies
+again from the request that is still up, one that cuts the grant before the copy, and a user commit
+pending at the first reset. A read with ``PENDING`` 0 must find ``fe_ready`` high, and ``PENDING``
+must not read 1 again after it has read 0. ``make test-pending-case`` shows the run failing on
+release 2.2's RTL at both clocks.
