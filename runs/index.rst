@@ -103,6 +103,7 @@ closure-2.2          release sign-offs  +0.359      0      +0.126 / +0.066   n/a
 layout-2.3           fill and spares    +0.248      0      +0.308 / +0.064   4         0      2.85, 59.9%
 signoff-2.3w         full sign-offs     +0.249      0      +0.307 / +0.064   n/a       0      2.85, 59.9%
 release-2.3          release sign-offs  +0.249      0      +0.307 / +0.064   n/a       0      2.85, 59.9%
+density-2.3          DRC, density       --          --     --                --        1      2.85, 59.9%
 ===================  =================  ==========  =====  ================  ========  =====  ==============
 
 Records:
@@ -146,4 +147,5 @@ Records:
   repair, the first draft and its review, the layouts and the sign-off runs (layout-2.2a,
   layout-1.5a, layout-2.2b, signoff-2.2w, density-2.2, release-2.2, closure-2.2)
 - ``pending-2.3.rst``: releases 2.3 and 1.6, ``PENDING`` held through the reload: the fault's
-  case, the layout, the fill timing and the sign-off runs (layout-2.3, signoff-2.3w, release-2.3)
+  case, the layout, the fill timing and the sign-off runs (layout-2.3, signoff-2.3w, release-2.3,
+  density-2.3)

@@ -108,6 +108,21 @@ The worst hold is the scan input in shift mode at the fast corner, as on release
 correlation table agrees within 2 ps for every register class and misses only at the output ports
 (0.062 ns slow), the known cause.
 
-Not run: the kit's extra DRC rules and the density run on the new GDS, the crossings' shift-mode
+Run ``release-2.3``: ``make signoff-newest`` with ``--release`` in the same build:
+
+- ``SIGNOFF PASS fretwork-23: 32 passed; not applicable: levels, faults`` (record 24 of 24)
+- ``SIGNOFF PASS fretwork-16: 32 passed; not applicable: levels, faults`` (record 24 of 24)
+
+Both kept 28 of 30 mutants (5 and 14 survive) and 20 of 20. During this run a density make was
+started by mistake in the same build and re-copied release 2.3's sources with the same content, and
+began its synthesis, which was stopped before it wrote a netlist; the sign-offs passed, and the
+netlist they read kept its time stamp and content.
+
+Run ``density-2.3``: the sign-off's DRC with the kit's density rules on the filled GDS failed only
+TopMetal2's minimum (``rule/TM2.c``, the chip's), which ``tb/pending`` lists. Release 1.6's GDS is
+the same file content, so it was not run again. CI on commit 882ca63 in a clean clone with an empty
+HOME passed in 799 s, beside the release runs.
+
+Not run: the kit's extra DRC rules on the new GDS, the crossings' shift-mode
 hold report (``make crossing-hold``) on the new layout, whose crossings the sign-off times in shift
 mode with the rest (worst hold of every end +0.064), and a clean-checkout sign-off.
