@@ -20,7 +20,10 @@ own constraints, which gave the same final DEF and GDS byte for byte. ``ID.REVIS
 
 Both are signed off. In the working build, run ``signoff-2.3w`` recorded their figures with SIGNOFF
 PASS fretwork-23 and SIGNOFF PASS fretwork-16 (31 passed each), with the frozen check of pins, pin
-order, outline, TopVia1 and TopMetal1 against release 1.4's final DEF.
+order, outline, TopVia1 and TopMetal1 against release 1.4's final DEF, and the release runs
+``release-2.3`` then ended in SIGNOFF PASS for both (32 passed each, record 24 of 24). The
+sign-off's density run failed only TopMetal2's minimum (``density-2.3``). The figures below are
+those of ``release-2.3``, whose timing, power, drop and size figures equal ``signoff-2.3w``'s.
 
 ====================================  ==================  ===============================  ===============================
 figure                                goal or limit       release 2.3                      release 1.6
